@@ -17,3 +17,29 @@ proc extract_routed {rules} {
 proc extract_final {rules} {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Repair slew and load, nets of constant ports included
+# Ports under case analysis (test_mode, scan_en) keep all their loads unless asked.
+proc repair_design_rules {slew_margin cap_margin} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+}
+
+# Repair the routed layout
+# Each round repairs on extracted wires, routes the changes and extracts again, and a round that loses is undone.
+proc repair_routed {rules slew_margin cap_margin setup_margin hold_margin rounds} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
+}
+
+# Count the router's violations on a routed layout
+# The report is written even when it is empty.
+proc check_routing {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} { error "the router wrote no violation report" }
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $violations
+}
