@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault early flow clean
+.PHONY: signoff tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault early flow clean
 
 all: flow
 
@@ -48,7 +48,8 @@ $(eval $(call layout_stage,scan,power,scan,$(FLOW_DIR)/2_power.odb,3_scan))
 $(eval $(call layout_stage,place,scan,place,$(FLOW_DIR)/3_scan.odb,4_place))
 $(eval $(call layout_stage,cts,place,cts,$(FLOW_DIR)/4_place.odb,5_cts))
 $(eval $(call layout_stage,route,cts,route,$(FLOW_DIR)/5_cts.odb,6_route))
-$(eval $(call layout_stage,finish,route,finish,$(FLOW_DIR)/6_route.odb,7_finish))
+$(eval $(call layout_stage,eco,route,eco,$(FLOW_DIR)/6_route.odb,7_eco))
+$(eval $(call layout_stage,finish,eco,finish,$(FLOW_DIR)/7_eco.odb,8_finish))
 
 timing: place
 	$(STAGE) timing --in flow/report.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/reports/summary.rpt -- \
@@ -123,7 +124,7 @@ SCAN_NETLIST := build/plb_final.v
 
 # Final netlist for simulation
 scan-netlist: finish
-	$(STAGE) scan-netlist --in tests/scan/write_netlist.tcl $(FLOW_DIR)/7_finish.odb $(GRADE_DIR)/liberty_ss.txt --out $(SCAN_NETLIST) -- \
+	$(STAGE) scan-netlist --in tests/scan/write_netlist.tcl $(FLOW_DIR)/8_finish.odb $(GRADE_DIR)/liberty_ss.txt --out $(SCAN_NETLIST) -- \
 	    bash -c 'mkdir -p $(CHECKS_DIR) && SCAN_NETLIST=$(SCAN_NETLIST) $(PLACE_AND_ROUTE) tests/scan/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 || { tail -20 $(CHECKS_DIR)/write_netlist.log; exit 1; }'
 
 # Shift a pattern through every scan chain

@@ -1,7 +1,7 @@
 # Clock skew and insertion delay
 
 set stage_name check_clock
-set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_finish"}]
+set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_finish"}]
 set stage_corners {ss ff}
 set clock_tree_built 1
 source flow/open_design.tcl

@@ -7,32 +7,6 @@ source flow/open_design.tcl
 
 set block [ord::get_db_block]
 
-# Find the clock pins of the macros
-proc macro_clock_pins {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
-}
-
-# Take the SRAMs off the clock
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers, so their
-# pins are left out of the tree and joined to the nearest register leaf afterwards.
-set sram_pins {}
-foreach iterm [macro_clock_pins] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend sram_pins [list $iterm [$net getName]]
-    $iterm disconnect
-}
-puts "flow: [llength $sram_pins] SRAM clock pins taken off the tree"
-
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -84,68 +58,6 @@ foreach clock {core_clk ring_clk} {
     puts "flow: $clock tree has [llength $nets] nets, $leaves of them leaves"
 }
 
-# Find the leaf buffers of a clock
-proc leaf_buffers {clock} {
-    set found {}
-    foreach net [tree_nets [[[ord::get_db_block] findBTerm $clock] getNet]] {
-        if {![drives_registers $net]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend found [$iterm getInst] }
-        }
-    }
-    return $found
-}
-
-# Hang the SRAMs on the register tree
-# Each SRAM gets a copy of its nearest leaf buffer, fed from that buffer's input net, so that it is clocked at the
-# registers' level. The copy stands outside the halo, beside the pin in the south row and below the north row,
-# whose channels the halos fill. The north pins lie 30 to 40 um above that spot, so those copies are larger and
-# are fed one level further up.
-set core_leaves [leaf_buffers core_clk]
-set sram_count 0
-set sram_insts [lsort -unique [lmap entry $sram_pins { [[lindex $entry 0] getInst] getName }]]
-foreach name $sram_insts {
-    set macro [$block findInst $name]
-    set pins [lmap entry $sram_pins { expr {[[[lindex $entry 0] getInst] getName] eq $name ? [lindex $entry 0] : [continue]} }]
-    lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $core_leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-    }
-    set master [$best getMaster]
-    set parent [[$best findITerm A] getNet]
-    set north [expr {[[$macro getBBox] yMax] >= [[$block getCoreArea] yMax]}]
-    if {$north} {
-        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-        foreach iterm [$parent getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-                set parent [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-    }
-    set buffer [odb::dbInst_create $block $master clkbuf_sram_[incr sram_count]]
-    set net [odb::dbNet_create $block clknet_sram_$sram_count]
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
-    set box [$macro getBBox]
-    set east [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
-    if {$north} {
-        set x [expr {$east ? [$box xMax] - [$master getWidth] : [$box xMin]}]
-        set y [expr {[$box yMin] - [$master getHeight] - [ord::microns_to_dbu 0.5]}]
-    } else {
-        set reach [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
-        set x [expr {$east ? [$box xMax] + $reach : [$box xMin] - $reach - [$master getWidth]}]
-        set y $pin_y
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "flow: %s clocked by %s from %s" $name [$buffer getName] [$parent getName]]
-}
-
 # Give upper clock nets the wide rule
 create_ndr -name clock_double -width {M5:M7 *2} -spacing {M5:M7 *2}
 set upper_count 0
@@ -158,13 +70,14 @@ foreach clock {core_clk ring_clk} {
 }
 puts "flow: $upper_count upper clock nets on the double rule"
 
-# Move tree cells out of macros, halos and the keep-out
-# The halos are soft blockages, which hold off global placement alone. A tree cell that the builder left in a
-# blocked area goes to the nearest free spot beside it, which in the north channels is below the row.
-# Legalizing can push a moved cell back into a halo, so the move and the legalization run up to three times,
-# and a cell moved in the last pass is held where it was put.
+# Move tree cells out of macros and the keep-out
+# A tree cell that the builder left over a macro, a tap or the keep-out goes to the nearest free spot beside it.
+# Legalizing can push a moved cell back, so the move and the legalization run up to three times, and a cell
+# moved in the last pass is held where it was put. Halos are placeable sites and may hold tree cells.
 set blocked {}
-foreach blockage [$block getBlockages] { lappend blocked [$blockage getBBox] }
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend blocked [$blockage getBBox] }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_cell} { lappend blocked [$inst getBBox] }
 }

@@ -1,7 +1,7 @@
 # Fill, final timing and GDS
 
-set stage_name 7_finish
-set stage_input 6_route
+set stage_name 8_finish
+set stage_input 7_eco
 set stage_corners {ss ff}
 set clock_tree_built 1
 source flow/open_design.tcl

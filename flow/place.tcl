@@ -9,6 +9,20 @@ set block [ord::get_db_block]
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Keep the input buffers
+# Later repairs may take an input buffer out, and the port would then meet logic directly. The scan ports are
+# left free, since stitching connects them to the chains, and output buffers stay free to be sized.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+    if {[llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "flow: [llength $port_buffers] input buffers kept"
+
 # Place globally against timing
 global_placement -timing_driven -density $place_density
 
@@ -117,7 +131,7 @@ stitch [dict get $domains ring_clk] $ring_chain 1
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_rules $repair_slew_margin $repair_cap_margin
 
 # Repair setup on the placed wires
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -29,6 +29,7 @@ report_corner_slack global
 
 # Repair on the global routes
 global_route -start_incremental
+repair_design_rules $repair_slew_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
@@ -42,13 +43,7 @@ check_antennas
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set channel [open $reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-puts "flow: $violations router violations"
+puts "flow: [check_routing $reports/route_drc.rpt] router violations"
 
 # Time the routed wires
 extract_routed $platform_dir/rcx_patterns.rules

@@ -7,7 +7,7 @@ set thread_count 8
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* ICG*}
 
 set synth_cell_area 10429.0
-set cell_growth 1.23
+set cell_growth 1.35
 set owner_macro {16.72 84.0}
 set park_macro {16.72 42.0}
 set counter_macro {8.36 33.6}
@@ -64,5 +64,8 @@ set repair_setup_margin 10
 
 set cts_max_skew 45
 set repair_hold_margin 5
+
+set eco_hold_margin 5
+set eco_rounds 3
 
 set pin_edge_strip 0.1

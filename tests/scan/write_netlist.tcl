@@ -13,7 +13,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 set channel [open build/grade/liberty_ss.txt]
 foreach library [split [string trim [read $channel]] \n] { read_liberty $library }
 close $channel
-read_db build/flow/7_finish.odb
+read_db build/flow/8_finish.odb
 
 # Write without physical-only cells
 set physical_only {}

@@ -1,0 +1,34 @@
+# Routed timing repair
+
+set stage_name 7_eco
+set stage_input 6_route
+set stage_corners {ss ff}
+set clock_tree_built 1
+source flow/open_design.tcl
+
+set reports $flow_dir/reports
+file mkdir $reports
+
+# Count slew and load misses
+proc report_design_rules {label} {
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    puts "flow: $label $slew slew and $load load misses"
+}
+
+# Time the routed layout
+extract_routed $platform_dir/rcx_patterns.rules
+report_corner_slack routed
+report_design_rules routed
+
+# Repair on extracted wires
+repair_routed $platform_dir/rcx_patterns.rules $repair_slew_margin $repair_cap_margin $repair_setup_margin \
+    $eco_hold_margin $eco_rounds
+extract_routed $platform_dir/rcx_patterns.rules
+report_corner_slack repaired
+report_design_rules repaired
+
+# Check the routing again
+puts "flow: [check_routing $reports/eco_drc.rpt] router violations after repair"
+
+source flow/save_stage.tcl
