@@ -106,9 +106,11 @@ Murphi models are in model/protocol.
    * - R13
      - An H-tree put taps inside macros and the keep-out.
      - medium
-     - The clock enters on the north edge and runs as a spine along the band.
-     - Clock tree run ``finish-e``: tree cells checked clear of macros,
-       halos and the keep-out; ``make check-clock`` and ``make clock-layers``.
+     - The clock enters on the north edge, and every tree cell stands on a
+       placeable site.
+     - Clock tree run ``finish-h``: tree cells checked clear of macros, taps
+       and the keep-out in the clock tree stage; ``make check-clock`` and
+       ``make clock-layers``.
    * - S1
      - Nothing said whether a marker uses a credit, so a responder could lose
        one credit per migration and stop.

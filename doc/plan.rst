@@ -337,6 +337,15 @@ and 10,429 um2 of standard cells, so ``POOLS`` is 40, the value nearest the
 requests per cycle at 40 pools, so the throughput requirement holds with
 margin.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fb36b5b``, the last change to ``rtl/``,
+``macros/``, ``sim/`` and ``design.json``. Coverage on the frozen RTL is
+above 90% of lines and branches (README, Targets and results). From here an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the change names it.
+
 Floorplan
 ---------
 
@@ -350,35 +359,55 @@ README shows the placed block.
      - Value
      - Derivation
    * - Core
-     - 245.808 x 196.560 um
-     - (10,429 um2 x 1.23 + 16,292 um2) / 0.62 + 35 x 35 um2, at 1.25:1, on
+     - 250.992 x 200.880 um
+     - (10,429 um2 x 1.35 + 16,292 um2) / 0.62 + 35 x 35 um2, at 1.25:1, on
        the site and row grid
    * - Die
-     - 250.128 x 200.880 um (50,246 um2)
+     - 255.312 x 205.200 um (52,390 um2)
      - Core plus a 2.16 um margin on each side
    * - Macros
      - 16,292 um2
      - 8 x 16.72 x 84 + 4 x 16.72 x 42 + 8 x 8.36 x 33.6 um2
    * - Utilization
-     - 62.2% placed, 64.5% routed
-     - Cells, taps and macros over the core less the keep-out (runs
-       ``place-p40c`` and ``finish-e``)
+     - 62.0% routed
+     - Cells, taps and macros over the core less the keep-out (run
+       ``finish-h``)
    * - Band
-     - 70.56 um
-     - 196.56 um less the 84 um south row and the 42 um north row
+     - 74.88 um
+     - 200.88 um less the 84 um south row and the 42 um north row
    * - Band tracks
-     - 1,470 on M4, 1,102 on M6
-     - 70.56 um over pitches of 48 and 64 nm, for the crossbar's east-west
+     - 1,560 on M4, 1,170 on M6
+     - 74.88 um over pitches of 48 and 64 nm, for the crossbar's east-west
        buses
    * - Keep-out
-     - 35 x 35 um at (137.5, 104.0)
+     - 35 x 35 um at (140.1, 106.1)
      - Centred 30 um east of the core centre, in the middle of the band
 
-The factor of 1.23 allows for the scan swap, repair buffers and taps. The
-clock tree and hold repair add more, so the routed cell area is 1.35 times
-the synthesized one. A factor of 1.35 gives 62% on the routed database but
-has not yet met the skew target (runs/outline.rst). The outline is fixed at
-RTL freeze.
+The factor of 1.35 is the routed cell area over the synthesized one: the scan
+swap, repair and hold buffers, the clock tree and the taps. It gives 62.0% on
+the routed database (runs/outline.rst).
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze, from run ``finish-h`` at 62% routed
+utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 255.312
+     - 205.200
+     - 52,390
+   * - Core
+     - 250.992
+     - 200.880
+     - 50,419
 
 * The eight ownership SRAMs stand on the south edge in four facing pairs,
   lane 0 at the west end, after a 14 um west strip. The west macro of each
@@ -426,13 +455,13 @@ Clock tree and power grid
 -------------------------
 
 The ``core_clk`` pin is in the north gap between the park and counter SRAMs.
-Its trunk runs on M7 into the band and along the middle of the band as a
-spine on M6, with branches on M7 and M5 into the ownership channels and up
-into the north-row channels. Every buffer stands on placeable sites, clear of
-the macros, their halos and the keep-out. Nets from the root to the last
-buffer level are on M5 to M7 with a double width and spacing rule. The SRAM
-clock pins hang on the register tree. The targets are 60 ps of skew and at
-most 380 ps of insertion delay at every corner.
+The tree builder balances the registers and the SRAM clock pins together,
+within a 45 ps bound of its own. Its buffers stand on placeable sites clear of
+the macros and the keep-out, and some stand in the halos in front of the SRAM
+pins. Nets from the root to the last buffer level are on M5 to M7 with a
+double width and spacing rule, and the builder picks the branch shape itself
+(the planned M7 trunk and M6 spine are not imposed). The targets are 60 ps of
+skew and at most 380 ps of insertion delay at every corner.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps.
 The chip feeds it on M9. The macros connect from their M4 supply pins to M5,

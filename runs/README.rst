@@ -220,6 +220,50 @@ give hold at FF.
      - 0
      - 13,791
      - `signoff-full <signoff-full.rst>`_
+   * - ``cts-sram-d``
+     - 40
+     - GDS
+     - 95,644
+     - 27.8
+     - 0.0
+     - 23.7
+     - 0
+     - 0
+     - 13,770
+     - `clock-sram-tree <clock-sram-tree.rst>`_
+   * - ``cts-sram-e``
+     - 40
+     - GDS
+     - 95,520
+     - 44.6
+     - 0.0
+     - 26.6
+     - 0
+     - 0
+     - 13,776
+     - `clock-sram-tree <clock-sram-tree.rst>`_
+   * - ``cts-sram-f``
+     - 40
+     - GDS
+     - 94,785
+     - 36.8
+     - 0.0
+     - 21.9
+     - 0
+     - 0
+     - 13,704
+     - `clock-sram-tree <clock-sram-tree.rst>`_
+   * - ``finish-h``
+     - 40
+     - GDS
+     - 97,851
+     - 52.7
+     - 0.0
+     - 24.2
+     - 0
+     - 0
+     - 13,932
+     - `routed-repair <routed-repair.rst>`_, `outline <outline.rst>`_
 
 Overflow is the global router's count, and DRC the detailed router's count
 of violations at the end of its run.

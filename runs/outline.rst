@@ -42,7 +42,31 @@ Two runs with larger factors brought the routed utilization to the plan's
      - 320
      - 29.4
 
-The tree builder's skew moves by several picoseconds with small changes of
-the placement, and 55.5 ps leaves only 4.5 ps of margin. The flow stays at
-1.23 until the tree itself is balanced with margin, and the outline is fixed
-at RTL freeze with both targets met. The skew was not analysed further here.
+The tree builder's skew moved by several picoseconds with small changes of
+the placement, and 55.5 ps left only 4.5 ps of margin, so the flow stayed at
+1.23 until the tree itself was balanced with margin.
+
+Once the tree builder balanced the SRAMs with the registers
+(runs/clock-sram-tree.rst), the factor of 1.35 was taken again in run
+``finish-h``, with the routed repair stage (runs/routed-repair.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Growth
+     - Core (um)
+     - Utilization, routed
+     - core_clk skew SS (ps)
+     - Insertion SS (ps)
+     - WNS SS (ps)
+   * - ``finish-h``
+     - 1.35
+     - 250.992 x 200.880
+     - 62.0%
+     - 38.5
+     - 293.5
+     - 52.7
+
+Both targets are met, and this outline (die 255.312 x 205.200 um,
+52,390 um2) is the one fixed at RTL freeze.
