@@ -24,6 +24,12 @@ proc repair_design_rules {slew_margin cap_margin} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 }
 
+# Repair slew and load on the routed layout
+proc repair_routed_rules {rules slew_margin cap_margin rounds} {
+    repair_routed_timing -rounds $rounds -skip_hold -extract_args [list -ext_model_file $rules] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
+}
+
 # Repair the routed layout
 # Each round repairs on extracted wires, routes the changes and extracts again, and a round that loses is undone.
 proc repair_routed {rules slew_margin cap_margin setup_margin hold_margin rounds} {
@@ -42,4 +48,17 @@ proc check_routing {report} {
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
     return $violations
+}
+
+# Count the faults of the wiring
+# Opens, dead ends, rings and joints are found by metal alone, and the first 20 are listed.
+proc count_wiring_faults {} {
+    check_wiring
+}
+
+# Write the block abstract with the inside of its busy layers closed
+# The detail kept near the boundary leaves the pins reachable, and sparse layers such as the upper straps stay
+# as drawn.
+proc write_closed_abstract {file edge_detail} {
+    write_abstract_lef -edge_detail $edge_detail $file
 }
