@@ -463,9 +463,14 @@ double width and spacing rule, and the builder picks the branch shape itself
 (the planned M7 trunk and M6 spine are not imposed). The targets are 60 ps of
 skew and at most 380 ps of insertion delay at every corner.
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps.
-The chip feeds it on M9. The macros connect from their M4 supply pins to M5,
-and the keep-out has no M1 to M4 grid.
+The grid uses M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, M7 straps
+at 21.6 um, and M8 and M9 straps at 10.8 um. The chip feeds it on M9. Each
+macro has a grid of its own: M5 straps over its M4 supply pins (every 2 um
+over a counter regfile, every 4 um over an SRAM), joined to the core's M6,
+and a pair of M7 straps for each 8.36 um of its width, joined up to M8. The
+macro straps stay 0.75 um or more inside the macro's edges, clear of the
+pin-edge blockage. The keep-out has no M1 to M4 grid. The target is a static
+drop of at most 3% on each rail (runs/ir-grid.rst).
 
 Long-life grade
 ---------------

@@ -11,8 +11,10 @@ file mkdir $reports
 
 # Count slew and load misses
 proc report_design_rules {label} {
+    free_test_inputs
     set slew [sta::max_slew_violation_count]
     set load [sta::max_capacitance_violation_count]
+    hold_test_inputs
     puts "flow: $label $slew slew and $load load misses"
 }
 
@@ -21,7 +23,12 @@ extract_routed $platform_dir/rcx_patterns.rules
 report_corner_slack routed
 report_design_rules routed
 
-# Repair on extracted wires
+# Repair slew and load on extracted wires
+free_test_inputs
+repair_routed_rules $platform_dir/rcx_patterns.rules $repair_slew_margin $repair_cap_margin $eco_rounds
+hold_test_inputs
+
+# Repair timing on extracted wires
 repair_routed $platform_dir/rcx_patterns.rules $repair_slew_margin $repair_cap_margin $repair_setup_margin \
     $eco_hold_margin $eco_rounds
 extract_routed $platform_dir/rcx_patterns.rules

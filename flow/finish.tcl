@@ -74,7 +74,9 @@ foreach corner $stage_corners {
     puts "flow: final $line"
     puts $summary $line
 }
+free_test_inputs
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_design_rules.rpt
+hold_test_inputs
 close $summary
 
 # Write the layer set-up for the merge

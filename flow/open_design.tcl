@@ -45,6 +45,16 @@ if {$stage_input ne ""} {
     set_routing_layers -signal $grade_signal_layers -clock $grade_clock_layers
 }
 
+# Free and hold the test inputs
+# The sign-off slew check sees test_mode and scan_en switching, while the timer gives a constant net no slew, so
+# slew and load are repaired and reported with their case analysis taken off.
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports $::test_inputs]
+}
+proc hold_test_inputs {} {
+    set_case_analysis 0 [get_ports $::test_inputs]
+}
+
 # Print slack at each corner
 proc report_corner_slack {label} {
     foreach corner $::stage_corners {

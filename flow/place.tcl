@@ -131,7 +131,9 @@ stitch [dict get $domains ring_clk] $ring_chain 1
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
+free_test_inputs
 repair_design_rules $repair_slew_margin $repair_cap_margin
+hold_test_inputs
 
 # Repair setup on the placed wires
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -64,9 +64,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Join the macros from their M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Strap the macros on M5 and M7
+# Each macro gets its own M5 straps and an M7 pair up to M8, since the core straps cross a regfile's supply pins
+# only once; the straps stay 0.75 um or more inside either macro edge, clear of the M5 blockage on the pin edge.
+# The M6 offset keeps a strap of each net just inside both ends of the counter row, where the regfile straps end.
+foreach {grid cells m5_strap} [list srams {fakeram_256x128 fakeram_256x64} $sram_m5_strap regfiles fakeregfile_128x64 $regfile_m5_strap] {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo {0 0 0 0}
+    foreach {layer strap} [list M5 $m5_strap M7 $macro_m7_strap] {
+        lassign $strap width spacing pitch offset
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -snap_to_grid
+    }
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 source flow/save_stage.tcl

@@ -29,7 +29,9 @@ report_corner_slack global
 
 # Repair on the global routes
 global_route -start_incremental
+free_test_inputs
 repair_design_rules $repair_slew_margin $repair_cap_margin
+hold_test_inputs
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

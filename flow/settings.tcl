@@ -43,10 +43,13 @@ set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 10.8 0.3}
-set m6_strap {0.288 0.096 10.8 0.513}
+set m6_strap {0.288 0.096 10.8 1.2}
 set m7_strap {0.544 0.2 21.6 1.0}
-set m8_strap {1.6 1.0 21.6 2.0}
-set m9_strap {1.6 1.0 21.6 2.0}
+set m8_strap {1.6 1.0 10.8 2.0}
+set m9_strap {1.6 1.0 10.8 2.0}
+set sram_m5_strap {0.216 0.072 4.0 2.0}
+set regfile_m5_strap {0.216 0.072 2.0 0.9}
+set macro_m7_strap {0.544 0.2 8.36 3.5}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
@@ -57,6 +60,7 @@ set scan_skip_patterns {u_core_reset.* u_ring_reset.* *sync.meta*}
 set core_chains 7
 set ring_chain 7
 
+set test_inputs {scan_en test_mode}
 set place_density 0.70
 set repair_slew_margin 10
 set repair_cap_margin 10
