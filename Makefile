@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault early flow clean
+.PHONY: signoff tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -114,7 +114,44 @@ slvt-fault: finish
 
 layout-checks: check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault
 
-flow: timing check-floorplan check-floorplan-fault layout-checks
+# Gate on the finished layout: constraints, unconstrained ends, slack, macros, supplies, wiring, router violations
+# Negative slack passes only while signoff/pending lists it as setup_ss, hold_ss, setup_ff or hold_ff.
+gate: finish
+	$(PLACE_AND_ROUTE) flow/gate.tcl > $(FLOW_DIR)/logs/gate.log 2>&1; status=$$?; \
+	grep '^gate:' $(FLOW_DIR)/logs/gate.log; \
+	grep -q '^gate: [0-9]* passed' $(FLOW_DIR)/logs/gate.log || tail -20 $(FLOW_DIR)/logs/gate.log; \
+	exit $$status
+
+# Run the gate on one damaged input and expect one item to fail: name, settings, item
+define gate_fault
+	$(2) $(PLACE_AND_ROUTE) flow/gate.tcl > $(FLOW_DIR)/logs/gate_$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^gate: FAIL  $(3) (' $(FLOW_DIR)/logs/gate_$(1).log; then \
+	    tail -20 $(FLOW_DIR)/logs/gate_$(1).log; echo "gate-fault: $(3) did not fail on the $(1) input"; exit 1; \
+	fi; \
+	echo "gate-fault: $(1)"; grep '^gate: FAIL' $(FLOW_DIR)/logs/gate_$(1).log
+endef
+
+# Damage a copy of the finished layout, run the gate on it and remove it: name, item
+define gate_damage
+	GATE_DAMAGE=$(1) $(PLACE_AND_ROUTE) tests/gate/damage.tcl > $(FLOW_DIR)/logs/damage_$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/damage_$(1).log; exit 1; }
+	$(call gate_fault,$(1),GATE_STAGE=gate_$(1),$(2))
+	rm -f $(FLOW_DIR)/gate_$(1).odb $(FLOW_DIR)/gate_$(1)_ss.spef $(FLOW_DIR)/gate_$(1)_ff.spef
+endef
+
+# Show the gate failing on damaged constraints and layouts
+gate-fault: gate
+	sed 's/scan_in\[7\]/scan_in[8]/g' constraints/plb_shift.sdc > $(FLOW_DIR)/gate_unmatched.sdc
+	$(call gate_fault,unmatched,GATE_SHIFT_SDC=$(FLOW_DIR)/gate_unmatched.sdc,constraints shift)
+	sed '/scan_out\[7\]/d' constraints/plb_func.sdc > $(FLOW_DIR)/gate_unconstrained.sdc
+	$(call gate_fault,unconstrained,GATE_FUNC_SDC=$(FLOW_DIR)/gate_unconstrained.sdc,unconstrained endpoints func)
+	sed -e 's/-period 909 /-period 700 /' -e 's/-hold 8 /-hold 40 /' constraints/plb_func.sdc > $(FLOW_DIR)/gate_slack.sdc
+	$(call gate_fault,slack,GATE_FUNC_SDC=$(FLOW_DIR)/gate_slack.sdc,setup ss)
+	$(call gate_damage,macro,macro orientation)
+	$(call gate_damage,supply,supply pins)
+	$(call gate_damage,open,routed nets)
+	$(call gate_damage,short,router violations)
+
+flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault views views-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
 CHECKS_DIR := /var/cache/plb/checks-$(shell printf '%s' '$(CURDIR)' | md5sum | cut -c1-8)
@@ -160,6 +197,38 @@ equivalence: finish
 equivalence-fault: equivalence
 	EQUIVALENCE="$(EQUIVALENCE)" EQUIVALENCE_WALL=$(EQUIVALENCE_WALL) THREADS=$(THREADS) $(CHECK_EQUIVALENCE) --fault $(EQUIVALENCE_DIR)
 
+# Hand-off views of the routed block, each corner in a session of its own
+.PHONY: views views-fault
+VIEWS_DIR := build/views
+VIEWS_CACHE := /var/cache/plb/views-$(shell printf '%s' '$(CURDIR)' | md5sum | cut -c1-8)
+views: finish
+	mkdir -p $(VIEWS_CACHE) $(FLOW_DIR)/logs
+	for corner in ss ff; do \
+	    VIEWS_CORNER=$$corner VIEWS_CACHE=$(VIEWS_CACHE) $(PLACE_AND_ROUTE) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(FLOW_DIR)/logs/views_$$corner.log; \
+	done
+	$(OPENROAD) flow/views_check.tcl
+
+# Show the view check failing on a slow model without the pin ring_in_valid, and on the closed abstract
+views-fault: views
+	rm -rf $(VIEWS_CACHE)/fault && mkdir -p $(VIEWS_CACHE)/fault
+	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(VIEWS_CACHE)/fault/
+	rm $(VIEWS_CACHE)/fault/plb_ss.lib
+	sed '/^    pin("ring_in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/plb_ss.lib > $(VIEWS_CACHE)/fault/plb_ss.lib
+	! grep -q 'pin("ring_in_valid")' $(VIEWS_CACHE)/fault/plb_ss.lib
+	if VIEWS_DIR=$(VIEWS_CACHE)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_CACHE)/fault/check.log 2>&1; then \
+	    echo "views-fault: the check passed a model without ring_in_valid"; exit 1; \
+	fi
+	grep 'views: FAIL' $(VIEWS_CACHE)/fault/check.log
+	rm $(VIEWS_CACHE)/fault/plb_ss.lib $(VIEWS_CACHE)/fault/plb.lef
+	ln -s $(abspath $(VIEWS_DIR)/plb_ss.lib) $(VIEWS_CACHE)/fault/
+	ln -s $(VIEWS_CACHE)/plb_closed.lef $(VIEWS_CACHE)/fault/plb.lef
+	if VIEWS_DIR=$(VIEWS_CACHE)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_CACHE)/fault/closed.log 2>&1; then \
+	    echo "views-fault: the check passed an abstract closed over the keep-out"; exit 1; \
+	fi
+	grep 'views: FAIL' $(VIEWS_CACHE)/fault/closed.log
+
 # Early sign-off of the constraints and taps on the placed layout
 early: place
 	signoff run signoff/plb.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
@@ -182,9 +251,17 @@ bench:
 mutants:
 	signoff run signoff/plb.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
-# Whole sign-off: the layout to GDS, the own checks and the sign-off command
-signoff: flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence
-	signoff run signoff/plb.toml -j 4 --out build/signoff/full
+# Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+signoff:
+	mkdir -p build/signoff
+	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 | tee build/signoff/own_checks.log
+	set -o pipefail; signoff run signoff/plb.toml -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
+	{ echo "Own checks (build/signoff/own_checks.log)"; \
+	  grep -E '^(check|gate|views|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
+	  echo; echo "Sign-off command (build/signoff/full.log)"; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/full.log; } > $(SIGNOFF_SUMMARY); \
+	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; exit $$status
 
 # Continuous integration
 test: model-test bench

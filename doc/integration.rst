@@ -76,8 +76,64 @@ south edge, east of the ownership SRAM row.
 A 35 by 35 um keep-out inside the block holds the chip's aging and process
 monitor. Placement and M1 to M4 are blocked there, and the chip places the
 monitor in it. The block uses M1 to M7 for signals, and the chip's power grid
-feeds it on M9.
+feeds it on M9, where ``VDD`` and ``VSS`` have straps at a 10.8 um
+pitch. Feed every strap.
 
 For static IR drop analysis the SRAMs are taken at 3 mW per 256x128, 2 mW per
 256x64 and 1.5 mW per 128x64. The block's share of the IR-drop limit is 3% of
 each rail.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views`` and
+checks them. A fresh session reads the models and the abstract back. Each
+model must hold every signal port of the layout as a pin and timing arcs at
+both clocks, and the abstract must have the die's size and every port,
+supplies included, as a pin. Only when every check passes does the target
+write a manifest beside the views, with each file, its source and its corner.
+``make views-fault`` shows the check failing on a slow model with one pin
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner
+   * - ``plb.lef``
+     - Abstract with the pins, the supply pins ``VDD`` and ``VSS`` on M9, and
+       the obstructions
+     - any
+   * - ``plb_ss.lib``, ``plb_ff.lib``
+     - Timing model of the functional mode
+     - SS, FF
+   * - ``plb.v``
+     - Netlist without taps and fill
+     - any
+   * - ``plb.def``, ``plb.gds``
+     - Final layout, the GDS merged with the cells
+     - any
+   * - ``plb_ss.spef``, ``plb_ff.spef``
+     - Extracted parasitics
+     - SS, FF
+
+Each timing model is written with propagated clocks and the parasitics of its
+corner, so its clock-to-output arcs include the block's clock insertion
+delay. The inputs have no driving cell in the models, and you add your own
+drivers at the top. The constraints hold ``scan_en`` and ``test_mode`` at 0,
+so these two ports have no arcs.
+
+The setup and hold checks of the models carry the grade derates of their
+corner, but the clock-to-output arcs do not. Set the grade's late and early
+cell derates at the top and they apply to these arcs as to any cell. At SS
+this gave 422 ps from ``core_clk`` to ``rsp0_marker`` into 4 fF on the layout
+of run ``finish-h``, where the block's own timing had 419 ps. The checks need no derate of their own at the
+top.
+
+The kit has one set of extraction rules, so the two SPEF files hold the same
+parasitics. The netlist leaves out taps and fill, so that it holds the same
+cells as the SPEF, and the DEF and GDS keep them. The abstract closes M1 to
+M7 over the block except the monitor keep-out, which it leaves open on M1 to
+M4 and the implant layers for the monitor, and it keeps the block's straps on
+M8 and M9 as drawn.

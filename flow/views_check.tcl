@@ -1,0 +1,177 @@
+# Hand-off view checks and manifest
+
+# OpenROAD passes no arguments, so a folder other than build/views comes from the environment.
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+source flow/settings.tcl
+set failures 0
+file delete $views_dir/README
+
+# Report a failed check
+proc fail {message} {
+    puts "views: FAIL  $message"
+    incr ::failures
+}
+
+# List the names of the reference that a list lacks
+proc missing_names {names reference} {
+    set present [dict create]
+    foreach name $names { dict set present $name 1 }
+    lmap name $reference { expr {[dict exists $present $name] ? [continue] : $name} }
+}
+
+# Check every view is there
+foreach view {plb.lef plb_ss.lib plb_ff.lib plb.v plb.def plb.gds plb_ss.spef plb_ff.spef} {
+    if {![file exists $views_dir/$view] || [file size $views_dir/$view] == 0} { fail "$view is missing or empty" }
+}
+if {$failures} {
+    puts "views: $failures failed"
+    exit 1
+}
+puts "views: all views are in $views_dir"
+
+# Read the ports and the die of the layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $views_dir/plb.def
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ports {}
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+    lappend ports [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend signal_ports [$bterm getName] }
+}
+puts [format "views: plb.def has %d ports, %d of them signals, on a die of %.3f by %.3f um" [llength $ports] \
+    [llength $signal_ports] [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+
+# Check the abstract against the die and the ports
+if {[catch {read_lef $views_dir/plb.lef} message]} {
+    fail "plb.lef does not read: $message"
+} elseif {[set master [[ord::get_db] findMaster plb]] eq "NULL"} {
+    fail "plb.lef has no MACRO plb"
+} else {
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+        fail [format "plb.lef has SIZE %.3f BY %.3f, not the die" $width $height]
+    }
+    set pins [lmap mterm [$master getMTerms] { $mterm getName }]
+    set missing [missing_names $pins $ports]
+    set extra [missing_names $ports $pins]
+    if {[llength $missing]} {
+        fail "plb.lef lacks [llength $missing] of the [llength $ports] ports: [lrange $missing 0 9]"
+    }
+    if {[llength $extra]} { fail "plb.lef has pins that the layout lacks: [lrange $extra 0 9]" }
+    puts [format "views: plb.lef has MACRO plb of %.3f by %.3f um with %d pins" $width $height [llength $pins]]
+
+    # Check the keep-out is open below M5
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { set keepout [$blockage getBBox] }
+    }
+    set covering 0
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] ni {M1 M2 M3 M4}} continue
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+            incr covering
+        }
+    }
+    if {$keepout eq ""} {
+        fail "plb.def has no keep-out"
+    } elseif {$covering} {
+        fail "plb.lef has $covering obstructions on M1 to M4 over the keep-out"
+    } else {
+        puts "views: plb.lef leaves the keep-out open on M1 to M4"
+    }
+}
+
+# Check each timing model
+# The functional mode holds scan_en and test_mode by case analysis, so they are the only ports without arcs.
+set clocks {core_clk ring_clk}
+set constant_ports {scan_en test_mode}
+foreach corner {ss ff} {
+    set model plb_$corner.lib
+    if {[catch {read_liberty $views_dir/$model} message]} {
+        fail "$model does not read: $message"
+        continue
+    }
+    set cell [get_lib_cells -quiet plb_$corner/plb]
+    if {$cell eq ""} {
+        fail "$model has no cell plb in library plb_$corner"
+        continue
+    }
+
+    # Compare the pins with the ports
+    set pins {}
+    foreach port [get_lib_pins plb_$corner/plb/*] {
+        if {![$port is_bus] && ![$port is_pwr_gnd]} { lappend pins [$port name] }
+    }
+    set missing [missing_names $pins $signal_ports]
+    set extra [missing_names $signal_ports $pins]
+    if {[llength $missing]} {
+        fail "$model lacks [llength $missing] of the [llength $signal_ports] signal ports: [lrange $missing 0 9]"
+    }
+    if {[llength $extra]} { fail "$model has pins that the layout lacks: [lrange $extra 0 9]" }
+
+    # Sort the arcs by clock and by timed pin
+    # A clock tree path arc has no related pin, so it is filed under the clock that it ends at.
+    set clock_roles [dict create]
+    set timed [dict create]
+    set arc_count 0
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        set to [[$arc_set to] name]
+        if {$from eq "NULL"} {
+            dict lappend clock_roles $to [$arc_set role]
+        } elseif {[$from name] in $clocks} {
+            dict lappend clock_roles [$from name] [$arc_set role]
+            dict set timed $to 1
+        }
+        incr arc_count
+    }
+
+    # Check the arcs of the clocks and of the other ports
+    foreach clock $clocks {
+        set roles [expr {[dict exists $clock_roles $clock] ? [dict get $clock_roles $clock] : {}}]
+        foreach role {"min clock tree path" "max clock tree path" setup hold "Reg Clk to Q"} {
+            if {$role ni $roles} { fail "$model has no $role arc at $clock" }
+        }
+    }
+    set untimed [lmap pin $pins {
+        expr {$pin in $clocks || $pin in $constant_ports || [dict exists $timed $pin] ? [continue] : $pin}
+    }]
+    if {[llength $untimed]} {
+        fail "$model has no arc to a clock at [llength $untimed] of its [llength $pins] pins: [lrange $untimed 0 9]"
+    }
+    puts "views: $model has cell plb with [llength $pins] pins and $arc_count arc sets"
+}
+
+if {$failures} {
+    puts "views: $failures failed"
+    exit 1
+}
+
+# Write the manifest
+# It is written only once every check has passed, so a folder with a manifest holds checked views.
+if {[catch {exec git describe --always --dirty} commit]} { set commit unknown }
+set manifest [open $views_dir/README w]
+puts $manifest "Hand-off views of plb from commit $commit, checked by make views\n"
+puts $manifest [format "%-12s  %-42s  %-32s  %s" File View Source Corner]
+foreach {view content source corner} {
+    plb.lef      "abstract, pins, supply pins, obstructions" 8_finish.odb                     any
+    plb_ss.lib   "timing model, functional mode"             "8_finish.odb, 8_finish_ss.spef" "SS, 0.63 V, 100 C"
+    plb_ff.lib   "timing model, functional mode"             "8_finish.odb, 8_finish_ff.spef" "FF, 0.77 V, 0 C"
+    plb.v        "netlist without taps and fill"             8_finish.odb                     any
+    plb.def      "layout"                                    "final.def of 8_finish"          any
+    plb.gds      "layout merged with the cells"              "final.gds of 8_finish"          any
+    plb_ss.spef  "extracted parasitics"                      8_finish_ss.spef                 "SS, 0.63 V, 100 C"
+    plb_ff.spef  "extracted parasitics"                      8_finish_ff.spef                 "FF, 0.77 V, 0 C"
+} {
+    puts $manifest [format "%-12s  %-42s  %-32s  %s" $view $content $source $corner]
+}
+close $manifest
+puts "views: all checks pass, manifest in $views_dir/README"
