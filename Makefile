@@ -252,11 +252,12 @@ mutants:
 	signoff run signoff/plb.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
+# The run records its figures in runs/signoff.csv, which is committed after a release run.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 signoff:
 	mkdir -p build/signoff
 	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 | tee build/signoff/own_checks.log
-	set -o pipefail; signoff run signoff/plb.toml -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
+	set -o pipefail; signoff run signoff/plb.toml --record -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
 	  grep -E '^(check|gate|views|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
 	  echo; echo "Sign-off command (build/signoff/full.log)"; \
