@@ -56,7 +56,7 @@ timing: place
 	    bash -c '$(PLACE_AND_ROUTE) flow/report.tcl > $(FLOW_DIR)/logs/5_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_report.log; exit 1; }'
 	cat $(FLOW_DIR)/reports/summary.rpt
 
-picture: place
+picture: finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	convert $(FLOW_DIR)/plb.png -resize 600x doc/plb_layout.png
 
@@ -146,6 +146,8 @@ gate-fault: gate
 	$(call gate_fault,unconstrained,GATE_FUNC_SDC=$(FLOW_DIR)/gate_unconstrained.sdc,unconstrained endpoints func)
 	sed -e 's/-period 909 /-period 700 /' -e 's/-hold 8 /-hold 40 /' constraints/plb_func.sdc > $(FLOW_DIR)/gate_slack.sdc
 	$(call gate_fault,slack,GATE_FUNC_SDC=$(FLOW_DIR)/gate_slack.sdc,setup ss)
+	{ cat constraints/plb_func.sdc; echo 'set_max_fanout 2 [current_design]'; } > $(FLOW_DIR)/gate_rules.sdc
+	$(call gate_fault,rules,GATE_FUNC_SDC=$(FLOW_DIR)/gate_rules.sdc,design rules)
 	$(call gate_damage,macro,macro orientation)
 	$(call gate_damage,supply,supply pins)
 	$(call gate_damage,open,routed nets)

@@ -139,6 +139,16 @@ if {!$parsed} {
         "[llength $bounded] bounded by set_max_delay alone[first_of $bounded]; [llength $open_ends] untimed[first_of $open_ends]"
 }
 
+# Check slew, load and fanout with the test inputs switching
+# The limits are the grade's: 150 ps on data, 75 ps on clock paths, the cells' load limits and a fanout of 24.
+free_test_inputs
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+set fanout_misses [sta::max_fanout_violation_count]
+hold_test_inputs
+verdict "design rules" [expr {$slew_misses + $load_misses + $fanout_misses == 0}] \
+    "$slew_misses slew, $load_misses load and $fanout_misses fanout misses"
+
 # Collect the macros and the keep-out
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -1,7 +1,7 @@
 # Layout picture
 
 source flow/settings.tcl
-set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "final"}]
 
 # Read the layout as DEF
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -13,7 +13,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 read_def $flow_dir/$stage.def
 
 # Leave the supply grid out of the picture
-# Only the copy read here loses the wires, because the picture shows placement and the grid hides it.
+# Only the copy read here loses the wires, because the grid would hide the cells and the signal routes.
 foreach net {VDD VSS} {
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         odb::dbSWire_destroy $wire
