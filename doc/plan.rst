@@ -369,9 +369,9 @@ README shows the placed block.
      - 16,292 um2
      - 8 x 16.72 x 84 + 4 x 16.72 x 42 + 8 x 8.36 x 33.6 um2
    * - Utilization
-     - 62.0% routed
-     - Cells, taps and macros over the core less the keep-out (run
-       ``finish-h``)
+     - 62.0% routed (61.7% on the released layout)
+     - Cells, taps and macros over the core less the keep-out (runs
+       ``finish-h`` and ``signoff-3``)
    * - Band
      - 74.88 um
      - 200.88 um less the 84 um south row and the 42 um north row

@@ -264,6 +264,17 @@ give hold at FF.
      - 0
      - 13,932
      - `routed-repair <routed-repair.rst>`_, `outline <outline.rst>`_
+   * - ``signoff-3``
+     - 40
+     - full sign-off
+     - 97,233
+     - 74.1
+     - 0.0
+     - 25.3
+     - 0
+     - 0
+     - 13,792
+     - `signoff-full <signoff-full.rst>`_
 
 Overflow is the global router's count, and DRC the detailed router's count
 of violations at the end of its run.

@@ -93,3 +93,67 @@ under which nothing failed; the list has been cut to the open checks since.
 
 Still open: transition at 40 pins, a port buffer on ``ring_rst_n`` that
 repair removed, and the static IR drop.
+
+Release run: signoff-3
+----------------------
+
+``make signoff`` ran once from a clean checkout of commit ``101960f`` with an
+empty build folder: synthesis, the layout to GDS with the routed repair stage,
+the layout gate, the hand-off views, the own checks with their fault runs,
+the equivalence proof, and then the whole sign-off command with ``--record``.
+It took 52 minutes on the machine's cores (the command with ``-j 4``) and at
+most 10 GB. The verdict was ``SIGNOFF PASS plb: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, and the run wrote
+``runs/signoff.csv``. The list of open items was empty.
+
+Short excerpts are in ``runs/signoff-3/``: every check and item with its
+figures (``report.txt``) and the worst setup and hold path of each mode and
+corner, written by ``scripts/signoff_excerpt.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - signoff-3
+   * - Setup slack at SS
+     - +38.3 ps
+     - +74.1 ps
+   * - Hold slack at SS and FF
+     - +22.9 ps, +1.8 ps
+     - +25.3 ps, +7.6 ps
+   * - Clock skew (the command's figure)
+     - 35 ps
+     - 24 ps
+   * - Transition misses at SS
+     - 40 pins, worst 194 ps
+     - none
+   * - Static IR drop, VDD and VSS
+     - 10.6%, 7.0%
+     - 2.85%, 1.90%
+   * - Power on the workload
+     - 156.3 mW
+     - 156.2 mW
+   * - Utilization, the command's measure
+     - 62.8%
+     - 60.2%
+   * - Lines and branches covered
+     - 99.4%, 98.5%
+     - 99.4%, 98.5%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The worst drop moved from the counter regfiles to clock leaf buffers at the
+top edge of the north channels (19.9 mV at ``clkbuf_leaf_232_core_clk``),
+where the macro grids end and only the core straps reach. It passes with
+0.15 points to spare, which is little.
+
+Report lines::
+
+    PASS  electrical   19 of 19 items passed, 714 s
+    PASS  slack        36 of 36 items passed, 715 s
+    PASS  ir           2 of 2 items passed, 1670 s
+        pass drop/VDD: 2.8453 % (at most 3), 19.9 mV at clkbuf_leaf_232_core_clk (204.714, 201.15)
+        pass drop/VSS: 1.9019 % (at most 3), 13.3 mV at clkbuf_leaf_147_core_clk (129.006, 201.42)
+    SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

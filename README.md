@@ -9,44 +9,52 @@ with park buffers keeps each initiator's requests in order while a bucket
 moves. The block `plb` is built flat on ASAP7 at 1.1 GHz at the SS corner
 under a long-life grade, with 40 pools and 20 SRAM macros.
 
-![Placed layout of plb](doc/plb_layout.png)
+![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-placed database of run `place-p40c` (runs/README.rst).
+routed layout of run `signoff-3` (runs/README.rst), with the supply grid left
+out.
 
-**Status: not signed off.** The block is placed, clock-tree built, routed and
-merged to GDS at the 909 ps clock, and the sign-off command has run on it in
-full (runs `signoff-1` and `signoff-2`, runs/signoff-full.rst). Setup and hold are met at
-every corner in both modes, with no router or DRC violation. Transition at
-40 pins, static IR drop at the counter regfiles and the core_clk skew by the
-project's own measure are still open, with their figures, in
-`signoff/pending`. The RTL is not frozen yet.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`101960f` ended in `SIGNOFF PASS plb: 28 passed` (run `signoff-3`,
+runs/signoff-full.rst, excerpts in `runs/signoff-3/`), and every own check
+passed on the same layout. The list of open items, `signoff/pending`, is
+empty. The RTL is frozen at commit `fb36b5b` (doc/plan.rst, section RTL
+freeze), and the outline is fixed at a die of 255.312 x 205.200 um
+(52,390 um2) with a core of 250.992 x 200.880 um.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run `signoff-2` judged the layout built from the RTL and flow of commit `31491e9` (its figures are in `runs/signoff.csv`); the own checks and `make model` were run on the same layout.
+Figures come from run `signoff-3` unless the last column names another run
+or target. The own checks ran on the same layout as part of `make signoff`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput, even traffic | at least 3.6 requests/cycle | 3.85 | testbench `test=workload`, `signoff-2` |
-| Accept to responder output | at most 12 cycles | 6 | testbench `test=latency`, `signoff-2` |
-| Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools | `signoff-2`, runs/size.rst |
-| Setup at SS, grade derates, OCV | at least 0 | +38.3 ps | `signoff-2` |
-| Hold at SS and FF | at least 0 | +22.9 ps SS, +1.8 ps FF | `signoff-2` |
-| Router and DRC violations | 0 | 0 and 0 | `signoff-2` |
-| Coverage, lines and branches | 90% each | 99.4%, 98.5% | `signoff-2` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff-2` |
-| Utilization (core less keep-out) | 62% | 62.2% placed, 64.5% routed | `place-p40c`, `finish-e` |
-| SLVT share of cells | at most 28% | 2.9% | `finish-e`, `make slvt` |
-| Clock skew, own measure | 60 ps | 55.5 ps at SS on `finish-e`, 76.6 ps on the current layout (open) | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 325 ps at SS, 198 ps at FF | `finish-e`, `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 97.0% | `finish-e`, `make clock-layers` |
-| Transition, capacitance, fanout | 150 ps, Liberty, 24 | 40 pins over 150 ps at SS, worst 194 ps (open) | `signoff-2` |
-| Static IR drop per rail | at most 3% | 10.6% VDD, 7.0% VSS (open) | `signoff-2` |
+| Throughput, even traffic | at least 3.6 requests/cycle | 3.85 | testbench `test=workload` |
+| Accept to responder output | at most 12 cycles | 6 | testbench `test=latency` |
+| Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools, 97,233 placed | runs/size.rst |
+| Setup at SS, grade derates, OCV | at least 0 | +74.1 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +25.3 ps SS, +7.6 ps FF | sign-off `slack` |
+| Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc` |
+| Coverage, lines and branches | 90% each | 99.4%, 98.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | sign-off `electrical` |
+| Clock transition | 75 ps | no pin over (39 ps worst at a register) | `make gate`, sign-off `clocks` |
+| Static IR drop per rail | at most 3% | 2.85% VDD, 1.90% VSS | sign-off `ir` |
+| Power on the workload | reported | 156.2 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
+| Utilization (core less keep-out) | 62% | 61.7% routed | flow report |
+| SLVT share of cells | at most 28% | 2.4% | `make slvt` |
+| Clock skew, own measure | 60 ps | 36.3 ps at SS, 30.3 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 293 ps at SS, 178 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 97.7% | `make clock-layers` |
 | Scan shift through every chain | all 8 chains | pass | `make scan-sim` |
 | No control output unknown after reset | none | pass | `make xcheck` |
 | Final netlist equal to the RTL | proved | proved, 3,303 points | `make equivalence` |
-| Protocol models | no error, under 5 minutes | pass (47 s, 135 s, 85 s) | `make model` |
+| Layout gate | no failed item | 23 of 23 | `make gate` |
+| Protocol models | no error, under 5 minutes | pass (47 s, 135 s, 85 s) | `make model`, not run again since `signoff-2` |
+
+SRAM timing and power rest on typical-only views of the macros, so paths
+through them and the power figures are estimates.
 
 ## Tools
 
@@ -64,12 +72,18 @@ models, outside CI).
 
 This is what `.ci/run` calls. It runs the reference model's tests, the
 sign-off command's lock, design, testbench and mutants checks, the flow at
-full size to the GDS with its timing reports, the floorplan, scan, clock,
-clock-layer and SLVT checks, the equivalence proof of the final netlist, and
-the early sign-off of the constraints and taps on the placed layout.
+full size to the GDS with the routed repair stage and its timing reports, the
+floorplan, scan, clock, clock-layer and SLVT checks, the layout gate, the
+hand-off views, each own check once more on a damaged input to see it fail,
+the equivalence proof of the final netlist, and the early sign-off of the
+constraints and taps on the placed layout. It took 10 minutes in a fresh
+clone with an empty home folder.
 
-`make signoff` rebuilds the layout, runs the own checks and then the whole
-sign-off command. It runs outside CI and takes about an hour.
+`make signoff` rebuilds everything from a clean checkout, runs the own checks
+and then the whole sign-off command with `--record`, and writes a summary to
+`build/signoff/summary.txt`. It runs outside CI and takes about an hour.
+`make views` writes the hand-off views into `build/views` (doc/integration.rst,
+section Hand-off views).
 
 ## Layout of the repository
 
@@ -82,11 +96,11 @@ sign-off command. It runs outside CI and takes about an hour.
 | `doc/` | The plan, the interface specification, the integration notes and the design review |
 | `grade/` | The long-life grade set-up, built from the installed kit |
 | `constraints/` | SDC by mode (`func`, `shift`), clock and interface |
-| `flow/` | Layout stages in OpenROAD commands, and the floorplan check |
+| `flow/` | Layout stages in OpenROAD commands, the routed repair, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `tests/` | Own checks: four-state reset check and scan shift simulation |
-| `scripts/` | Content-keyed build stages, clock-layer and SLVT checks |
-| `runs/` | Run table and run records |
+| `tests/` | Own checks: four-state reset check, scan shift simulation and the layout gate's damaged inputs |
+| `scripts/` | Content-keyed build stages, clock-layer and SLVT checks, the abstract's keep-out opening and the report excerpts |
+| `runs/` | Run table, run records and sign-off excerpts |
 
 Build output goes to `build/`, which starts empty.
