@@ -463,7 +463,7 @@ double width and spacing rule, and the builder picks the branch shape itself
 (the planned M7 trunk and M6 spine are not imposed). The targets are 60 ps of
 skew and at most 380 ps of insertion delay at every corner.
 
-The grid uses M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, M7 straps
+The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at 10.8 um, M7 straps
 at 21.6 um, and M8 and M9 straps at 10.8 um. The chip feeds it on M9. Each
 macro has a grid of its own: M5 straps over its M4 supply pins (every 2 um
 over a counter regfile, every 4 um over an SRAM), joined to the core's M6,

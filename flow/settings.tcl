@@ -42,7 +42,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 10.8 0.3}
+set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 10.8 1.2}
 set m7_strap {0.544 0.2 21.6 1.0}
 set m8_strap {1.6 1.0 10.8 2.0}
