@@ -369,9 +369,9 @@ README shows the placed block.
      - 16,292 um2
      - 8 x 16.72 x 84 + 4 x 16.72 x 42 + 8 x 8.36 x 33.6 um2
    * - Utilization
-     - 62.0% routed (61.7% on the released layout)
+     - 62.0% routed (61.9% on the released layout)
      - Cells, taps and macros over the core less the keep-out (runs
-       ``finish-h`` and ``signoff-3``)
+       ``finish-h`` and ``signoff-4``)
    * - Band
      - 74.88 um
      - 200.88 um less the 84 um south row and the 42 um north row
@@ -463,13 +463,13 @@ double width and spacing rule, and the builder picks the branch shape itself
 (the planned M7 trunk and M6 spine are not imposed). The targets are 60 ps of
 skew and at most 380 ps of insertion delay at every corner.
 
-The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at 10.8 um, M7 straps
-at 21.6 um, and M8 and M9 straps at 10.8 um. The chip feeds it on M9. Each
-macro has a grid of its own: M5 straps over its M4 supply pins (every 2 um
-over a counter regfile, every 4 um over an SRAM), joined to the core's M6,
-and a pair of M7 straps for each 8.36 um of its width, joined up to M8. The
-macro straps stay 0.75 um or more inside the macro's edges, clear of the
-pin-edge blockage. The keep-out has no M1 to M4 grid. The target is a static
+The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at
+10.8 um, M7 straps at 21.6 um, and M8 and M9 straps at 10.8 um. The chip
+feeds it on M9. Each macro has a grid of its own: M5 straps over its M4
+supply pins (every 2 um over a counter regfile, every 4 um over an SRAM),
+joined to the core's M6, and a pair of M7 straps for each 8.36 um of its
+width, joined up to M8. The macro straps stay 0.75 um or more inside the
+macro's edges, clear of the pin-edge blockage. The keep-out has no M1 to M4 grid. The target is a static
 drop of at most 3% on each rail (runs/ir-grid.rst).
 
 Long-life grade

@@ -275,6 +275,17 @@ give hold at FF.
      - 0
      - 13,792
      - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-4``
+     - 40
+     - full sign-off
+     - 97,068
+     - 39.1
+     - 0.0
+     - 24.1
+     - 0
+     - 0
+     - 13,883
+     - `signoff-full <signoff-full.rst>`_, `ir-grid <ir-grid.rst>`_
 
 Overflow is the global router's count, and DRC the detailed router's count
 of violations at the end of its run.

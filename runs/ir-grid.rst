@@ -66,3 +66,47 @@ runs/signoff-full.rst. The new straps cost 4.4% of the M5 routing capacity
 and 3.2% of M7, and routing stayed clean (no overflow, no router violation).
 The router's own check lost four markers where core M5 straps had touched
 the pin-edge blockages.
+
+Second step: the core M5 pitch
+------------------------------
+
+The release run ``signoff-3`` passed with the new grid, but with little to
+spare, and the worst drop had moved to the clock tree:
+
+::
+
+    pass drop/VDD: 2.8453 % (at most 3), 19.9 mV at clkbuf_leaf_232_core_clk (204.714, 201.15)
+    pass drop/VSS: 1.9019 % (at most 3), 13.3 mV at clkbuf_leaf_147_core_clk (129.006, 201.42)
+
+Both buffers are large leaf buffers (``BUFx12f``) in the top row of a north
+channel, where the SRAM clock pins are. That row takes its supply from the
+M1 and M2 rails, 0.018 um wide, which reached the nearest core M5 strap over
+up to 5 um: about 100 ohms of rail and a single-cut via stack of about
+46 ohms, carrying the current of two leaf buffers. The same estimate as above
+read 17.1 mV there, and 25.6 mV at the worst spot under its uniform activity,
+a root-level clock buffer east of the ownership row.
+
+The core M5 straps go from a 10.8 um to a 5.4 um pitch, which halves the
+longest rail run. Routing stayed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core M5 pitch
+     - Estimate VDD / VSS (mV)
+     - Top row of the channel, VDD (mV)
+     - Setup SS, hold FF (ps)
+     - Skew SS (ps)
+   * - 10.8 um (``signoff-3``)
+     - 25.6 / 20.0
+     - 17.1
+     - +69.6, +7.9
+     - 36.3
+   * - 5.4 um
+     - 12.3 / 9.9
+     - 12.3
+     - +36.9, +7.8
+     - 32.8
+
+Slack and skew are the flow's, and the sign-off figures of the new grid are
+in runs/signoff-full.rst (run ``signoff-4``).

@@ -157,3 +157,51 @@ Report lines::
         pass drop/VDD: 2.8453 % (at most 3), 19.9 mV at clkbuf_leaf_232_core_clk (204.714, 201.15)
         pass drop/VSS: 1.9019 % (at most 3), 13.3 mV at clkbuf_leaf_147_core_clk (129.006, 201.42)
     SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run: signoff-4
+----------------------
+
+After ``signoff-3`` the core M5 straps went to a 5.4 um pitch, to give the IR
+drop more room (runs/ir-grid.rst). ``make signoff`` then ran again from a
+clean checkout, of commit ``e2df686``, in 57 minutes and at most 11 GB, and
+ended in ``SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. It wrote ``runs/signoff.csv``, and the
+excerpts are in ``runs/signoff-4/``. This is the released layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3
+     - signoff-4
+   * - Setup slack at SS
+     - +74.1 ps
+     - +39.1 ps
+   * - Hold slack at SS and FF
+     - +25.3 ps, +7.6 ps
+     - +24.1 ps, +7.6 ps
+   * - Clock skew (the command's figure)
+     - 24 ps
+     - 23 ps
+   * - Static IR drop, VDD and VSS
+     - 2.85%, 1.90%
+     - 2.11%, 1.56%
+   * - Power on the workload
+     - 156.2 mW
+     - 156.3 mW
+   * - Utilization, the command's measure and the plan's
+     - 60.2%, 61.7%
+     - 60.4%, 61.9%
+
+Setup slack moved by 35 ps with a change that touched no logic. Slack on
+these layouts moves by 20 to 40 ps between runs of small, unrelated changes,
+and its worst paths are the ``rspN_credit`` inputs into the credit counters,
+which carry hold buffers. The worst drop is still at the top row of a north
+channel, now 14.8 mV at ``clkbuf_7_31__f_core_clk``.
+
+Report lines::
+
+    PASS  ir           2 of 2 items passed, 1685 s
+    pass  drop/VDD: 2.109 % (at most 3), 14.8 mV at clkbuf_7_31__f_core_clk (204.39, 201.15)
+    pass  drop/VSS: 1.5576 % (at most 3), 10.9 mV at clkbuf_leaf_255_core_clk (206.334, 201.96)
+    SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -12,12 +12,12 @@ under a long-life grade, with 40 pools and 20 SRAM macros.
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `signoff-3` (runs/README.rst), with the supply grid left
+routed layout of run `signoff-4` (runs/README.rst), with the supply grid left
 out.
 
 **Status: signed off.** `make signoff` from a clean checkout of commit
-`101960f` ended in `SIGNOFF PASS plb: 28 passed` (run `signoff-3`,
-runs/signoff-full.rst, excerpts in `runs/signoff-3/`), and every own check
+`e2df686` ended in `SIGNOFF PASS plb: 28 passed` (run `signoff-4`,
+runs/signoff-full.rst, excerpts in `runs/signoff-4/`), and every own check
 passed on the same layout. The list of open items, `signoff/pending`, is
 empty. The RTL is frozen at commit `fb36b5b` (doc/plan.rst, section RTL
 freeze), and the outline is fixed at a die of 255.312 x 205.200 um
@@ -25,28 +25,28 @@ freeze), and the outline is fixed at a die of 255.312 x 205.200 um
 
 ## Targets and results
 
-Figures come from run `signoff-3` unless the last column names another run
+Figures come from run `signoff-4` unless the last column names another run
 or target. The own checks ran on the same layout as part of `make signoff`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput, even traffic | at least 3.6 requests/cycle | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | testbench `test=latency` |
-| Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools, 97,233 placed | runs/size.rst |
-| Setup at SS, grade derates, OCV | at least 0 | +74.1 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +25.3 ps SS, +7.6 ps FF | sign-off `slack` |
+| Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools, 97,068 placed | runs/size.rst |
+| Setup at SS, grade derates, OCV | at least 0 | +39.1 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +24.1 ps SS, +7.6 ps FF | sign-off `slack` |
 | Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc` |
 | Coverage, lines and branches | 90% each | 99.4%, 98.5% | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | sign-off `electrical` |
 | Clock transition | 75 ps | no pin over (39 ps worst at a register) | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3% | 2.85% VDD, 1.90% VSS | sign-off `ir` |
-| Power on the workload | reported | 156.2 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
-| Utilization (core less keep-out) | 62% | 61.7% routed | flow report |
-| SLVT share of cells | at most 28% | 2.4% | `make slvt` |
-| Clock skew, own measure | 60 ps | 36.3 ps at SS, 30.3 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 293 ps at SS, 178 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 97.7% | `make clock-layers` |
+| Static IR drop per rail | at most 3% | 2.11% VDD, 1.56% VSS | sign-off `ir` |
+| Power on the workload | reported | 156.3 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
+| Utilization (core less keep-out) | 62% | 61.9% routed | flow report |
+| SLVT share of cells | at most 28% | 2.1% | `make slvt` |
+| Clock skew, own measure | 60 ps | 32.8 ps at SS, 28.7 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 299 ps at SS, 183 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 96.9% | `make clock-layers` |
 | Scan shift through every chain | all 8 chains | pass | `make scan-sim` |
 | No control output unknown after reset | none | pass | `make xcheck` |
 | Final netlist equal to the RTL | proved | proved, 3,303 points | `make equivalence` |
