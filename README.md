@@ -76,8 +76,8 @@ full size to the GDS with the routed repair stage and its timing reports, the
 floorplan, scan, clock, clock-layer and SLVT checks, the layout gate, the
 hand-off views, each own check once more on a damaged input to see it fail,
 the equivalence proof of the final netlist, and the early sign-off of the
-constraints and taps on the placed layout. It took 10 minutes in a fresh
-clone with an empty home folder.
+constraints and taps on the placed layout. It took 12 minutes in a fresh
+clone of commit `a8f52d9` with an empty home folder.
 
 `make signoff` rebuilds everything from a clean checkout, runs the own checks
 and then the whole sign-off command with `--record`, and writes a summary to
