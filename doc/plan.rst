@@ -333,9 +333,13 @@ Size
 and each pool adds about 1,300 (its FIFO, clock gate, arbiter and crossbar
 share). At 40, the top of the accepted range, synthesis gives 75,016 cells
 and 10,429 um2 of standard cells, so ``POOLS`` is 40, the value nearest the
-85,000-cell estimate (runs/size.rst). The reference model gives 3.85
-requests per cycle at 40 pools, so the throughput requirement holds with
-margin.
+85,000-cell estimate (runs/size.rst).
+
+The throughput requirement of 3.6 requests per cycle is stated at 32 pools.
+The reference model gives 3.81 requests per cycle at 32 pools and 3.85 at 40,
+so at the final count the requirement becomes 3.6 x 3.85 / 3.81 = 3.64
+requests per cycle, and this is the figure that the testbench's workload run
+must reach.
 
 RTL freeze
 ----------

@@ -95,12 +95,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# workload run, evenly spread traffic at 32 pools
+# workload run, evenly spread traffic: 3.6 at 32 pools, restated at 40 pools
+# by the reference model's ratio (3.85 / 3.81)
 [[goal]]
 figure = "bench_requests_per_cycle"
-min = 3.6
+min = 3.64
 
 # run without contention, accept to responder output
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 1.25:1 at 62% utilization,
+# die 255.312 x 205.200 um
+[[goal]]
+figure = "die_area_um2"
+min = 52389
+max = 52391

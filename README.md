@@ -30,7 +30,7 @@ or target. The own checks ran on the same layout as part of `make signoff`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput, even traffic | at least 3.6 requests/cycle | 3.85 | testbench `test=workload` |
+| Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | testbench `test=latency` |
 | Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools, 97,068 placed | runs/size.rst |
 | Setup at SS, grade derates, OCV | at least 0 | +39.1 ps | sign-off `slack` |
@@ -42,6 +42,7 @@ or target. The own checks ran on the same layout as part of `make signoff`.
 | Clock transition | 75 ps | no pin over (39 ps worst at a register) | `make gate`, sign-off `clocks` |
 | Static IR drop per rail | at most 3% | 2.11% VDD, 1.56% VSS | sign-off `ir` |
 | Power on the workload | reported | 156.3 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
+| Die area, outline fixed at RTL freeze | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | sign-off `project` |
 | Utilization (core less keep-out) | 62% | 61.9% routed | flow report |
 | SLVT share of cells | at most 28% | 2.1% | `make slvt` |
 | Clock skew, own measure | 60 ps | 32.8 ps at SS, 28.7 ps at FF | `make check-clock` |
