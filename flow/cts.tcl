@@ -134,6 +134,93 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     detailed_placement
 }
 
+# Find the flop whose scan input a net reaches
+# Repair may have buffered the net, with buffers or pairs of inverters, so the walk goes on through both.
+proc scan_successor {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return ""
+}
+
+# Reorder each chain by clock leaf
+# Two flops on one leaf see almost no skew, while a link between leaves sees the branch skew and takes hold
+# buffers, thousands of them over the chains. The chain keeps its flops and both ends, and visits the leaves in
+# the order in which the placed walk first reached them.
+set relinked 0
+for {set index 0} {$index < $core_chains + 1} {incr index} {
+    set members {}
+    set input [scan_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {$input ne ""} {
+        set inst [$input getInst]
+        lappend members $inst
+        set input [scan_successor [[$inst findITerm QN] getNet]]
+    }
+    set crossings_before 0
+    set leaf_rank [dict create]
+    set keyed {}
+    set position 0
+    foreach inst $members {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {![dict exists $leaf_rank $leaf]} { dict set leaf_rank $leaf [dict size $leaf_rank] }
+        if {$position > 0 && $leaf ne $previous_leaf} { incr crossings_before }
+        set previous_leaf $leaf
+        lappend keyed [list $inst [dict get $leaf_rank $leaf] $position]
+        incr position
+    }
+    set last_leaf [[[lindex $members end] findITerm CLK] getNet]
+    dict set leaf_rank $last_leaf [dict size $leaf_rank]
+    set keyed [lmap entry $keyed { lreplace $entry 1 1 [dict get $leaf_rank [[[lindex $entry 0] findITerm CLK] getNet]] }]
+    set middle [lsort -integer -index 1 [lrange $keyed 1 end-1]]
+    set order [concat [list [lindex $members 0]] [lmap entry $middle { lindex $entry 0 }] [list [lindex $members end]]]
+
+    # Relink the scan inputs in the new order
+    set crossings_after 0
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        set inst [lindex $order $position]
+        set previous [lindex $order [expr {$position - 1}]]
+        set net [[$previous findITerm QN] getNet]
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne $net} {
+            $scan_input disconnect
+            $scan_input connect $net
+            incr relinked
+        }
+        if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr crossings_after }
+    }
+    puts "flow: chain $index has [llength $order] flops, leaf crossings $crossings_before before and $crossings_after after"
+}
+puts "flow: $relinked scan inputs relinked"
+
+# Remove buffers and inverters left without loads
+# The old links kept their repair buffers, which now drive nothing.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set found 1
+    }
+}
+puts "flow: $removed buffers and inverters without loads removed"
+
 # Time ports against the built tree
 set clock_tree_built 1
 read_sdc constraints/plb_func.sdc
