@@ -222,7 +222,10 @@ Responder N receives at most one transfer per cycle. It serves its pools
 credit count for each responder, 16 after a core reset. Every transfer,
 request or marker, uses one credit, and the block never sends with a count of
 zero. Each cycle with ``rspN_credit`` high returns one credit. The count never
-rises above 16, so a return beyond that is ignored. The responder must return
+rises above 16, so a return beyond that is ignored. The block registers each
+return at the port, so a credit returned in cycle t is counted from cycle
+t + 2, and a responder that had no credits sees its next transfer with
+``rspN_valid`` high in cycle t + 3 at the earliest. The responder must return
 the credit of a marker on ``rspN_credit`` like any other, separately from the
 marker return.
 

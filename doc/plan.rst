@@ -350,6 +350,12 @@ above 90% of lines and branches (README, Targets and results). From here an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the change names it.
 
+One change followed: each responder registers its ``rspN_credit`` input
+before the credit count. The timing report of run ``signoff-4`` gave the
+reason: ten of the fifty worst setup paths at SS ran from a credit port
+through hold buffers into the count's adder (runs/hold-classes.rst). The
+outline stays as fixed at the first freeze.
+
 Floorplan
 ---------
 

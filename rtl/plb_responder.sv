@@ -25,6 +25,7 @@ module plb_responder #(
   localparam logic [4:0] CREDITS = 5'd16;
 
   logic [4:0]       credits;
+  logic             credit_returned;
   logic             send;
   logic [COUNT-1:0] select;
   logic [63:0]      selected_desc;
@@ -76,14 +77,25 @@ module plb_responder #(
     end
   end
 
+  // Register the credit return at the port
+  // The port's 0 ps minimum delay puts hold buffers on its path, which would otherwise sit in front of the
+  // count's adder on the slowest input path of the block.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_returned <= 1'b0;
+    end else begin
+      credit_returned <= credit;
+    end
+  end
+
   // Credits, one a cycle back, capped at the reset value
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS;
-    end else if (credit && !send && (credits == CREDITS)) begin
+    end else if (credit_returned && !send && (credits == CREDITS)) begin
       credits <= CREDITS;
     end else begin
-      credits <= credits + 5'(credit) - 5'(send);
+      credits <= credits + 5'(credit_returned) - 5'(send);
     end
   end
 
