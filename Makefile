@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
+.PHONY: signoff signoff-record tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -156,7 +156,8 @@ gate-fault: gate
 flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault views views-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
-CHECKS_DIR := /var/cache/plb/checks-$(shell printf '%s' '$(CURDIR)' | md5sum | cut -c1-8)
+# The simulator and the equivalence checker refuse paths through a symbolic link, and build/ may be one.
+CHECKS_DIR := $(shell realpath -m build)/checks
 SCAN_NETLIST := build/plb_final.v
 
 .PHONY: xcheck xcheck-fault scan-netlist scan-sim scan-sim-fault
@@ -246,25 +247,34 @@ model-faults:
 model-test:
 	python3 model/test_plb_model.py
 
-# Testbench on the RTL, with the lock and design checks
+# Testbench on the RTL, with the lock, design and coverage checks
 bench:
-	signoff run signoff/plb.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/plb.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
 
 mutants:
 	signoff run signoff/plb.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
-# The run records its figures in runs/signoff.csv, which is committed after a release run.
+# The command compares the main figures with runs/signoff.csv. After a change that moves them, make signoff-record
+# renews the file, and the commit that lands it says which change moved them.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-signoff:
+define signoff_run
 	mkdir -p build/signoff
 	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 | tee build/signoff/own_checks.log
-	set -o pipefail; signoff run signoff/plb.toml --record -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
+	set -o pipefail; signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
 	  echo; echo "Sign-off command (build/signoff/full.log)"; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/full.log; } > $(SIGNOFF_SUMMARY); \
 	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; exit $$status
+endef
+
+signoff:
+	$(call signoff_run,)
+
+# Whole sign-off that renews runs/signoff.csv, for use after a change that moves the figures
+signoff-record:
+	$(call signoff_run,--record)
 
 # Continuous integration
 test: model-test bench
