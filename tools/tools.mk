@@ -26,6 +26,6 @@ SIMULATE_SCAN = poppy sim --threads $(THREADS) --seed 1 -nospecify --top plb_sca
 # Final netlist against the RTL: script, run folder, budget in seconds
 # The checker refuses paths through symbolic links, and build/ is one, so it runs in a real folder outside.
 CHECK_EQUIVALENCE = tools/equivalence.sh
-# Each checkout gets its own folder, so that two builds never share one.
-EQUIVALENCE_DIR ?= /var/cache/plb/eq-$(shell printf '%s' '$(CURDIR)' | md5sum | cut -c1-8)
+# The real path of build/, since build/ may be a symbolic link.
+EQUIVALENCE_DIR ?= $(shell realpath -m build)/equivalence
 EQUIVALENCE_WALL ?= 300
