@@ -24,8 +24,7 @@ SIMULATE_XCHECK = poppy sim --threads $(THREADS) --seed 1 --top plb_xcheck_tb -f
 SIMULATE_SCAN = poppy sim --threads $(THREADS) --seed 1 -nospecify --top plb_scan_tb -f
 
 # Final netlist against the RTL: script, run folder, budget in seconds
-# The checker refuses paths through symbolic links, and build/ is one, so it runs in a real folder outside.
+# The checker refuses paths through symbolic links, so it runs in the real folder of build/.
 CHECK_EQUIVALENCE = tools/equivalence.sh
-# The real path of build/, since build/ may be a symbolic link.
 EQUIVALENCE_DIR ?= $(shell realpath -m build)/equivalence
 EQUIVALENCE_WALL ?= 300
