@@ -139,11 +139,17 @@ import re
 import sys
 
 text = open(sys.argv[1]).read()
+
+# A hold buffer may drive the port itself: leave its output open
+cut = re.findall(r"\.\w+\(scan_out\[(\d+)\]\)", text)
+text = re.sub(r"\.(\w+)\(scan_out\[(\d+)\]\)", r".\1(scan_out_\2_open)", text)
+open_wires = "".join(f" wire scan_out_{bit}_open;\n" for bit in cut)
+
 text, header = re.subn(r",\n(\s*)scan_out\);", ");", text, count=1)
-text, declaration = re.subn(r"^ *output \[7:0\] scan_out;\n", "", text, count=1, flags=re.M)
+text, declaration = re.subn(r"^ *output \[7:0\] scan_out;\n", open_wires, text, count=1, flags=re.M)
 text, drivers = re.subn(r"^ *assign scan_out\[\d+\] = \S+;\n", "", text, flags=re.M)
-if (header, declaration, drivers) != (1, 1, 8) or "scan_out" in text:
-    sys.exit(f"equivalence: scan_out not found as expected ({header}, {declaration}, {drivers})")
+if (header, declaration, drivers + len(cut)) != (1, 1, 8) or "scan_out[" in text:
+    sys.exit(f"equivalence: scan_out not found as expected ({header}, {declaration}, {drivers}, {len(cut)})")
 open(sys.argv[2], "w").write(text)
 print("equivalence: scan_out taken off the netlist")
 EOF
