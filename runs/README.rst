@@ -271,7 +271,7 @@ give hold at FF.
      - 74.1
      - 0.0
      - 25.3
-     - 0
+     - 3
      - 0
      - 13,792
      - `signoff-full <signoff-full.rst>`_
@@ -282,10 +282,35 @@ give hold at FF.
      - 39.1
      - 0.0
      - 24.1
-     - 0
+     - 1
      - 0
      - 13,883
      - `signoff-full <signoff-full.rst>`_, `ir-grid <ir-grid.rst>`_
+   * - ``chain-leaf``
+     - 40
+     - GDS
+     - 88,307
+     - 40.3
+     - 0.0
+     - 24.5
+     - 1
+     - 0
+     - 13,209
+     - `hold-classes <hold-classes.rst>`_
+   * - ``credit-reg``
+     - 40
+     - GDS
+     - 88,068
+     - 48.9
+     - 0.0
+     - 15.2
+     - 1
+     - 0
+     - 13,172
+     - `hold-classes <hold-classes.rst>`_, `setup-shift <setup-shift.rst>`_
 
-Overflow is the global router's count, and DRC the detailed router's count
-of violations at the end of its run.
+Overflow is the global router's count at the end of its last pass, which the
+detailed router then clears, and DRC the detailed router's count of
+violations at the end of its run. The rows of ``signoff-3`` and ``signoff-4``
+were read again from their logs for this column. Rows ``chain-leaf`` and
+``credit-reg`` give the flow's own final timing.
