@@ -232,6 +232,44 @@ views-fault: views
 	fi
 	grep 'views: FAIL' $(VIEWS_CACHE)/fault/closed.log
 
+# Pin order of the final layout, checked against the floorplan rules
+.PHONY: pins pins-fault keepout-fault
+PINS_CSV := $(VIEWS_DIR)/plb_pins.csv
+pins: finish
+	mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	PINS_CSV=$(PINS_CSV) $(OPENROAD) flow/pin_order.tcl > $(FLOW_DIR)/logs/pins.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/pins.log; exit 1; }
+	grep '^pins:' $(FLOW_DIR)/logs/pins.log
+	python3 scripts/check_pin_order.py $(PINS_CSV)
+
+# Show the pin order check failing on a copy of the layout with rx0_desc[3] and rx0_desc[4] swapped
+pins-fault: finish
+	mkdir -p $(FLOW_DIR)/logs
+	sed '/^PINS /,/^END PINS/ { s/ rx0_desc\[3\] / rx0_desc[swap] /g; s/ rx0_desc\[4\] / rx0_desc[3] /g; s/ rx0_desc\[swap\] / rx0_desc[4] /g }' \
+	    $(FLOW_DIR)/final.def > $(FLOW_DIR)/pins_swapped.def
+	! cmp -s $(FLOW_DIR)/final.def $(FLOW_DIR)/pins_swapped.def
+	PINS_DEF=$(FLOW_DIR)/pins_swapped.def PINS_CSV=$(FLOW_DIR)/pins_swapped.csv $(OPENROAD) flow/pin_order.tcl \
+	    > $(FLOW_DIR)/logs/pins_swapped.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/pins_swapped.log; exit 1; }
+	rm $(FLOW_DIR)/pins_swapped.def
+	if python3 scripts/check_pin_order.py $(FLOW_DIR)/pins_swapped.csv > $(FLOW_DIR)/logs/pins_fault.log 2>&1; then \
+	    echo "pins-fault: the check passed rx0_desc[3] and rx0_desc[4] swapped"; exit 1; \
+	fi
+	grep 'pins: FAIL .* west positions out of order' $(FLOW_DIR)/logs/pins_fault.log
+
+# Show the view check failing on an abstract whose keep-out opening is one site wider to the west
+KEEPOUT_FAULT_DIR := $(FLOW_DIR)/keepout_fault
+keepout-fault: views
+	rm -rf $(KEEPOUT_FAULT_DIR) && mkdir -p $(KEEPOUT_FAULT_DIR)
+	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(KEEPOUT_FAULT_DIR)/
+	rm $(KEEPOUT_FAULT_DIR)/plb.lef
+	read west wider < <(awk '$$2 == "PLACEMENT" && $$3 == "RECT" { print $$5 / 1000, ($$5 - 54) / 1000 }' $(VIEWS_DIR)/plb.def); \
+	test -n "$$wider" || { echo "keepout-fault: plb.def has no keep-out"; exit 1; }; \
+	sed "s/^\( *RECT .* \)$$west\( [-0-9.]* ;\)\$$/\1$$wider\2/" $(VIEWS_DIR)/plb.lef > $(KEEPOUT_FAULT_DIR)/plb.lef
+	! cmp -s $(VIEWS_DIR)/plb.lef $(KEEPOUT_FAULT_DIR)/plb.lef
+	if VIEWS_DIR=$(KEEPOUT_FAULT_DIR) $(OPENROAD) flow/views_check.tcl > $(KEEPOUT_FAULT_DIR)/check.log 2>&1; then \
+	    echo "keepout-fault: the check passed an abstract with a widened keep-out opening"; exit 1; \
+	fi
+	grep 'views: FAIL  plb.lef .* keep-out' $(KEEPOUT_FAULT_DIR)/check.log
+
 # Early sign-off of the constraints and taps on the placed layout
 early: place
 	signoff run signoff/plb.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early

@@ -66,18 +66,119 @@ Hold ``scan_en`` and ``test_mode`` low in functional mode. In scan shift
 Physical
 --------
 
-Pins are grouped by edge. The request lanes are on the west edge, each lane's
-pins together in the order ``valid``, ``desc``, ``ready``, with lane 0 at the
-south end. The responders are on the east edge, grouped by responder, with
-responder 0 at the south end. The ring pins, the clocks and the resets are on
-the north edge, with ``core_clk`` near the middle. The scan pins are on the
-south edge, east of the ownership SRAM row.
+Pins are grouped by edge. The request lanes are on the west edge and the
+responders on the east edge, lane 0 and responder 0 at the south end. The
+clocks, the resets and the ring pins are on the north edge, with ``core_clk``
+and ``core_rst_n`` in the gap between the park and counter SRAMs and the ring
+pins in the north-east corner. The scan and test pins are on the south edge,
+east of the ownership SRAM row. Positions along the west and east edges are
+counted from the south corner, and along the north and south edges from the
+west corner. Every bus has bit 0 nearest that start, so bit 0 is the
+southernmost bit on the west and east edges and the westernmost bit on the
+north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order from the start of the edge
+   * - West
+     - Lanes 0 to 3, each ``rxN_valid``, ``rxN_desc[0]`` to ``[63]``,
+       ``rxN_ready``
+   * - North
+     - ``core_rst_n``, ``core_clk``, then ``ring_rst_n``, ``ring_clk``,
+       ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``
+   * - East
+     - Responders 0 to 7, each ``rspN_valid``, ``rspN_desc[0]`` to ``[63]``,
+       ``rspN_pool[0]`` to ``[5]``, ``rspN_marker``, ``rspN_credit``,
+       ``rspN_mret_valid``, ``rspN_mret_tag[0]`` to ``[4]``
+   * - South
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``scan_en``,
+       ``test_mode``
+
+You find the pin order of the final layout in ``build/views/plb_pins.csv``,
+which ``make pins`` writes and checks against this order and against the
+layer of each edge. The file has one row for each of the 952 signal ports,
+sorted by edge and position. ``VDD`` and ``VSS`` are not in it,
+because they are M9 straps over the whole block. Coordinates are in um from
+the lower-left corner of the die. ``make pins-fault`` shows the check failing
+on a layout with ``rx0_desc[3]`` and ``rx0_desc[4]`` swapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``port``
+     - Port name, with the bit in brackets for a bus
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``
+   * - ``index``
+     - Position on the edge, 0 for the pin nearest the start of the edge
+   * - ``distance_um``
+     - Distance of the pin centre from the start of the edge
+   * - ``layer``
+     - Metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - Pin centre
+   * - ``width_um``, ``height_um``
+     - Pin size in x and in y
+
+Each pin is 0.024 um wide and reaches 0.240 um in from the die edge, so the
+west and east pins measure 0.240 by 0.024 um and the north and south pins
+0.024 by 0.240 um. The pins of a group are spread evenly over its span and
+snapped to a 48 nm grid, which is why neighbouring pitches differ by one grid
+step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Group
+     - Span (um from the start)
+     - Pitch (um)
+   * - West
+     - M4
+     - 264 lane pins
+     - 86.316 to 160.908
+     - 0.240 to 0.288, mean 0.284
+   * - North
+     - M5
+     - ``core_rst_n``, ``core_clk``
+     - 107.244 to 109.260
+     - 2.016
+   * - North
+     - M5
+     - 36 ring pins
+     - 221.868 to 251.724
+     - 0.816 to 0.864, mean 0.853
+   * - East
+     - M4
+     - 632 responder pins
+     - 2.316 to 202.860
+     - 0.288 to 0.336, mean 0.318
+   * - South
+     - M5
+     - 18 scan and test pins
+     - 208.524 to 250.908
+     - 2.448 to 2.496, mean 2.493
 
 A 35 by 35 um keep-out inside the block holds the chip's aging and process
-monitor. Placement and M1 to M4 are blocked there, and the chip places the
-monitor in it. The block uses M1 to M7 for signals, and the chip's power grid
-feeds it on M9, where ``VDD`` and ``VSS`` have straps at a 10.8 um
-pitch. Feed every strap.
+monitor. It spans from (140.130, 106.110) to (175.130, 141.110) um in block
+coordinates. Placement and M1 to M4 are blocked there, and the chip places
+the monitor in it. The abstract opens exactly this box on M1 to M4 and the
+implant layers. The check of ``make views`` takes the box from the layout's
+placement blockage and fails when an obstruction of M1 to M4 lies over it or
+when the obstructions leave any other part of these layers open, right up to
+the box's edges. The outer 1 um of the block, which the abstract keeps in
+detail for the pins, is left out of this check. ``make keepout-fault`` shows
+it failing on an abstract whose opening is one 0.054 um site wider.
+
+The block uses M1 to M7 for signals, and the chip's power grid feeds it on
+M9, where ``VDD`` and ``VSS`` have straps at a 10.8 um pitch. Feed every
+strap.
 
 For static IR drop analysis the SRAMs are taken at 3 mW per 256x128, 2 mW per
 256x64 and 1.5 mW per 128x64. The block's share of the IR-drop limit is 3% of

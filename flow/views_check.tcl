@@ -69,23 +69,64 @@ if {[catch {read_lef $views_dir/plb.lef} message]} {
     puts [format "views: plb.lef has MACRO plb of %.3f by %.3f um with %d pins" $width $height [llength $pins]]
 
     # Check the keep-out is open below M5
+    # The abstract keeps 1 um of detail at the die edge, so M1 to M4 must be closed from there inward everywhere but
+    # exactly over the keep-out. A hole that is larger, smaller or shifted leaves an opening or an overlap.
     set keepout ""
     foreach blockage [$block getBlockages] {
         if {![$blockage isSoft]} { set keepout [$blockage getBBox] }
     }
-    set covering 0
-    foreach box [$master getObstructions] {
-        if {[[$box getTechLayer] getName] ni {M1 M2 M3 M4}} continue
-        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
-            incr covering
-        }
+
+    # Cut a box out of a rectangle, leaving up to four pieces
+    proc cut_box {rect box} {
+        lassign $rect x0 y0 x1 y1
+        lassign $box cut_x0 cut_y0 cut_x1 cut_y1
+        if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} { return [list $rect] }
+        set pieces {}
+        if {$y0 < $cut_y0} { lappend pieces [list $x0 $y0 $x1 $cut_y0] }
+        if {$y1 > $cut_y1} { lappend pieces [list $x0 $cut_y1 $x1 $y1] }
+        set low [expr {max($y0, $cut_y0)}]
+        set high [expr {min($y1, $cut_y1)}]
+        if {$x0 < $cut_x0} { lappend pieces [list $x0 $low $cut_x0 $high] }
+        if {$x1 > $cut_x1} { lappend pieces [list $cut_x1 $low $x1 $high] }
+        return $pieces
     }
+
+    # Compare the openings of M1 to M4 with the keep-out
     if {$keepout eq ""} {
         fail "plb.def has no keep-out"
-    } elseif {$covering} {
-        fail "plb.lef has $covering obstructions on M1 to M4 over the keep-out"
     } else {
-        puts "views: plb.lef leaves the keep-out open on M1 to M4"
+        set hole [list [expr {[$keepout xMin] - [$die xMin]}] [expr {[$keepout yMin] - [$die yMin]}] \
+            [expr {[$keepout xMax] - [$die xMin]}] [expr {[$keepout yMax] - [$die yMin]}]]
+        set hole_um [join [lmap value $hole { format %.3f [ord::dbu_to_microns $value] }]]
+        set detail [ord::microns_to_dbu 1.0]
+        set inside [list $detail $detail [expr {[$die dx] - $detail}] [expr {[$die dy] - $detail}]]
+        set exact 0
+        foreach layer {M1 M2 M3 M4} {
+            # Cut every obstruction of the layer out of the area around the hole
+            set uncovered [cut_box $inside $hole]
+            set over 0
+            foreach box [$master getObstructions] {
+                if {[[$box getTechLayer] getName] ne $layer} continue
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[cut_box $hole $rect] ne [list $hole]} { incr over }
+                set uncovered [concat {*}[lmap piece $uncovered { cut_box $piece $rect }]]
+            }
+
+            # Report an overlap or an opening beside the hole
+            if {$over} { fail "plb.lef has $over obstructions on $layer over the keep-out at $hole_um um" }
+            if {[llength $uncovered]} {
+                set area 0.0
+                foreach piece $uncovered {
+                    lassign [lmap value $piece { ord::dbu_to_microns $value }] x0 y0 x1 y1
+                    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+                }
+                set first [join [lmap value [lindex $uncovered 0] { format %.3f [ord::dbu_to_microns $value] }]]
+                fail [format "plb.lef leaves %.3f um2 of %s open outside the keep-out at %s um, first at %s um" \
+                    $area $layer $hole_um $first]
+            }
+            if {!$over && ![llength $uncovered]} { incr exact }
+        }
+        if {$exact == 4} { puts "views: plb.lef opens exactly the keep-out at $hole_um um on M1 to M4" }
     }
 }
 
