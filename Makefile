@@ -200,37 +200,70 @@ equivalence: finish
 equivalence-fault: equivalence
 	EQUIVALENCE="$(EQUIVALENCE)" EQUIVALENCE_WALL=$(EQUIVALENCE_WALL) THREADS=$(THREADS) $(CHECK_EQUIVALENCE) --fault $(EQUIVALENCE_DIR)
 
-# Hand-off views of the routed block, each corner in a session of its own
+# Hand-off views of the routed block, each mode and corner in a session of its own
+# The later scripts read the netlist and the parasitics that the functional sessions of views.tcl write, and the
+# checks read the figures of views_sdc.tcl, so each script runs for every mode and corner before the next starts.
 .PHONY: views views-fault
 VIEWS_DIR := build/views
-VIEWS_CACHE := /var/cache/plb/views-$(shell printf '%s' '$(CURDIR)' | md5sum | cut -c1-8)
+VIEWS_WORK := build/views-work
+VIEWS_SESSIONS := func_ss func_ff shift_ss shift_ff
+VIEWS_ENV = VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=$(THREADS)
 views: finish
-	mkdir -p $(VIEWS_CACHE) $(FLOW_DIR)/logs
-	for corner in ss ff; do \
-	    VIEWS_CORNER=$$corner VIEWS_CACHE=$(VIEWS_CACHE) $(PLACE_AND_ROUTE) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
-	    grep '^views:' $(FLOW_DIR)/logs/views_$$corner.log; \
+	rm -f $(VIEWS_DIR)/README
+	mkdir -p $(VIEWS_WORK)/logs
+	for script in views views_sdc views_sdc_check views_arcs; do \
+	    for session in $(VIEWS_SESSIONS); do \
+	        log=$(VIEWS_WORK)/logs/$${script}_$$session.log; \
+	        VIEWS_MODE=$${session%_*} VIEWS_CORNER=$${session#*_} $(VIEWS_ENV) $(PLACE_AND_ROUTE) flow/$$script.tcl \
+	            > $$log 2>&1 || { grep '^views:' $$log || tail -20 $$log; exit 1; }; \
+	        grep '^views:' $$log; \
+	    done; \
 	done
 	$(OPENROAD) flow/views_check.tcl
 
-# Show the view check failing on a slow model without the pin ring_in_valid, and on the closed abstract
+# Show the view checks failing on a slow model without the pin ring_in_valid, on the closed abstract, on a slow
+# shift model with chain 7 on core_clk, on standalone constraints without the late cell derate, and on a slow model
+# 2% slower in every table
 views-fault: views
-	rm -rf $(VIEWS_CACHE)/fault && mkdir -p $(VIEWS_CACHE)/fault
-	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(VIEWS_CACHE)/fault/
-	rm $(VIEWS_CACHE)/fault/plb_ss.lib
-	sed '/^    pin("ring_in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/plb_ss.lib > $(VIEWS_CACHE)/fault/plb_ss.lib
-	! grep -q 'pin("ring_in_valid")' $(VIEWS_CACHE)/fault/plb_ss.lib
-	if VIEWS_DIR=$(VIEWS_CACHE)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_CACHE)/fault/check.log 2>&1; then \
+	rm -rf $(VIEWS_WORK)/fault && mkdir -p $(VIEWS_WORK)/fault
+	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(VIEWS_WORK)/fault/
+	rm $(VIEWS_WORK)/fault/plb_ss.lib
+	sed '/^    pin("ring_in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/plb_ss.lib > $(VIEWS_WORK)/fault/plb_ss.lib
+	! grep -q 'pin("ring_in_valid")' $(VIEWS_WORK)/fault/plb_ss.lib
+	if VIEWS_DIR=$(VIEWS_WORK)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/fault/check.log 2>&1; then \
 	    echo "views-fault: the check passed a model without ring_in_valid"; exit 1; \
 	fi
-	grep 'views: FAIL' $(VIEWS_CACHE)/fault/check.log
-	rm $(VIEWS_CACHE)/fault/plb_ss.lib $(VIEWS_CACHE)/fault/plb.lef
-	ln -s $(abspath $(VIEWS_DIR)/plb_ss.lib) $(VIEWS_CACHE)/fault/
-	ln -s $(VIEWS_CACHE)/plb_closed.lef $(VIEWS_CACHE)/fault/plb.lef
-	if VIEWS_DIR=$(VIEWS_CACHE)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_CACHE)/fault/closed.log 2>&1; then \
+	grep 'views: FAIL' $(VIEWS_WORK)/fault/check.log
+	rm $(VIEWS_WORK)/fault/plb_ss.lib $(VIEWS_WORK)/fault/plb.lef
+	ln -s $(abspath $(VIEWS_DIR)/plb_ss.lib) $(VIEWS_WORK)/fault/
+	ln -s $(abspath $(VIEWS_WORK)/plb_closed.lef) $(VIEWS_WORK)/fault/plb.lef
+	if VIEWS_DIR=$(VIEWS_WORK)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/fault/closed.log 2>&1; then \
 	    echo "views-fault: the check passed an abstract closed over the keep-out"; exit 1; \
 	fi
-	grep 'views: FAIL' $(VIEWS_CACHE)/fault/closed.log
+	grep 'views: FAIL' $(VIEWS_WORK)/fault/closed.log
+	rm $(VIEWS_WORK)/fault/plb.lef $(VIEWS_WORK)/fault/plb_shift_ss.lib
+	ln -s $(abspath $(VIEWS_DIR)/plb.lef) $(VIEWS_WORK)/fault/
+	sed '/^    pin("scan_in\[7\]") {$$/,/^    }$$/s/related_pin : "ring_clk"/related_pin : "core_clk"/' \
+	    $(VIEWS_DIR)/plb_shift_ss.lib > $(VIEWS_WORK)/fault/plb_shift_ss.lib
+	! cmp -s $(VIEWS_DIR)/plb_shift_ss.lib $(VIEWS_WORK)/fault/plb_shift_ss.lib
+	if VIEWS_DIR=$(VIEWS_WORK)/fault $(OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/fault/chain.log 2>&1; then \
+	    echo "views-fault: the check passed a shift model with chain 7 on core_clk"; exit 1; \
+	fi
+	grep 'views: FAIL' $(VIEWS_WORK)/fault/chain.log
+	sed '/^set_timing_derate -late -cell_delay [0-9.]*$$/d' $(VIEWS_DIR)/plb_func_ss.sdc \
+	    > $(VIEWS_WORK)/fault/underated.sdc
+	! cmp -s $(VIEWS_DIR)/plb_func_ss.sdc $(VIEWS_WORK)/fault/underated.sdc
+	if VIEWS_SDC=$(VIEWS_WORK)/fault/underated.sdc VIEWS_MODE=func VIEWS_CORNER=ss $(VIEWS_ENV) \
+	    $(PLACE_AND_ROUTE) flow/views_sdc_check.tcl > $(VIEWS_WORK)/fault/underated.log 2>&1; then \
+	    echo "views-fault: the check passed standalone constraints without the late cell derate"; exit 1; \
+	fi
+	grep 'views: FAIL  underated.sdc setup' $(VIEWS_WORK)/fault/underated.log
+	python3 tests/views/scale_model.py 1.02 $(VIEWS_DIR)/plb_ss.lib $(VIEWS_WORK)/fault/slower_ss.lib
+	if VIEWS_MODEL=$(VIEWS_WORK)/fault/slower_ss.lib VIEWS_MODE=func VIEWS_CORNER=ss $(VIEWS_ENV) \
+	    $(PLACE_AND_ROUTE) flow/views_arcs.tcl > $(VIEWS_WORK)/fault/slower.log 2>&1; then \
+	    echo "views-fault: the arc check passed a model 2% slower"; exit 1; \
+	fi
+	grep 'views: FAIL  plb_ss.lib .* latest clock-to-output' $(VIEWS_WORK)/fault/slower.log
 
 # Pin order of the final layout, checked against the floorplan rules
 .PHONY: pins pins-fault keepout-fault

@@ -188,49 +188,74 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views`` and
-checks them. A fresh session reads the models and the abstract back. Each
-model must hold every signal port of the layout as a pin and timing arcs at
-both clocks, and the abstract must have the die's size and every port,
-supplies included, as a pin. Only when every check passes does the target
-write a manifest beside the views, with each file, its source and its corner.
-``make views-fault`` shows the check failing on a slow model with one pin
-removed.
+checks them. Each mode and corner is written and checked in a session of its
+own that loads only that corner's libraries, because a session with both
+corners gave the fast model the slow clock-to-output, which hides hold misses
+at the top. The run-time files (copies of the constraints, wrapper netlists,
+the block's own figures and the logs) go to ``build/views-work``. Only when
+every check passes does the target write a manifest, ``build/views/README``,
+with each file's mode, corner, derates and source.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - View
+     - Mode
      - Corner
-   * - ``plb.lef``
-     - Abstract with the pins, the supply pins ``VDD`` and ``VSS`` on M9, and
-       the obstructions
+     - Check that it passed
+   * - ``plb.gds``
+     - Final layout, merged with the cells
      - any
+     - any
+     - Present and not empty
+   * - ``plb.lef``
+     - Abstract with the pins, the supply pins ``VDD`` and ``VSS`` on M9,
+       and the obstructions
+     - any
+     - any
+     - The die's size, every port as a pin, the keep-out open on M1 to M4
    * - ``plb_ss.lib``, ``plb_ff.lib``
-     - Timing model of the functional mode
+     - Timing model
+     - functional
      - SS, FF
+     - Every signal port as a pin, arcs at both clocks, every scan port
+       timed to its chain's clock, clock-to-output within 1% of the block
+   * - ``plb_shift_ss.lib``, ``plb_shift_ff.lib``
+     - Timing model
+     - scan shift
+     - SS, FF
+     - As the functional models
    * - ``plb.v``
      - Netlist without taps and fill
      - any
-   * - ``plb.def``, ``plb.gds``
-     - Final layout, the GDS merged with the cells
      - any
+     - Read back with the parasitics by the constraint check
+   * - ``plb.def``
+     - Final layout
+     - any
+     - any
+     - Ports and die read back for the abstract and model checks
    * - ``plb_ss.spef``, ``plb_ff.spef``
      - Extracted parasitics
+     - any
      - SS, FF
-
-Each timing model is written with propagated clocks and the parasitics of its
-corner, so its clock-to-output arcs include the block's clock insertion
-delay. The inputs have no driving cell in the models, and you add your own
-drivers at the top. The constraints hold ``scan_en`` and ``test_mode`` at 0,
-so these two ports have no arcs.
-
-The setup and hold checks of the models carry the grade derates of their
-corner, but the clock-to-output arcs do not. Set the grade's late and early
-cell derates at the top and they apply to these arcs as to any cell. At SS
-this gave 422 ps from ``core_clk`` to ``rsp0_marker`` into 4 fF on the layout
-of run ``finish-h``, where the block's own timing had 419 ps. The checks need no derate of their own at the
-top.
+     - Read back with the netlist by the constraint check
+   * - ``plb_func_ss.sdc``, ``plb_func_ff.sdc``
+     - Standalone constraints
+     - functional
+     - SS, FF
+     - Worst setup and hold slack within 0.1 ps of the block's own
+   * - ``plb_shift_ss.sdc``, ``plb_shift_ff.sdc``
+     - Standalone constraints
+     - scan shift
+     - SS, FF
+     - As the functional constraints
+   * - ``plb_pins.csv``
+     - Pin order
+     - any
+     - any
+     - Order against the floorplan's rules (``make pins``)
 
 The kit has one set of extraction rules, so the two SPEF files hold the same
 parasitics. The netlist leaves out taps and fill, so that it holds the same
@@ -238,3 +263,213 @@ cells as the SPEF, and the DEF and GDS keep them. The abstract closes M1 to
 M7 over the block except the monitor keep-out, which it leaves open on M1 to
 M4 and the implant layers for the monitor, and it keeps the block's straps on
 M8 and M9 as drawn.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written with propagated clocks and the parasitics of its
+corner, so its clock-to-output arcs include the block's clock insertion
+delay. The inputs have no driving cell in the models, and you add your own
+drivers at the top. Both modes hold ``scan_en`` and ``test_mode`` by case
+analysis (at 0 in the functional mode, at 1 in scan shift), so these two
+ports have no arcs. Use the shift models to time the scan chains through the
+block. Chains 0 to 6 are timed on ``core_clk`` and chain 7 on ``ring_clk``.
+On this layout the shift models come out equal to the functional ones to
+within rounding, because the case analysis of the shift mode removes no arc
+inside the block and a model holds no port delays.
+
+The setup and hold checks of the models carry the grade derates of their
+corner, and they need no derate of their own at the top. The clock-to-output
+arcs carry none. They take the derates that you set at the top, which must be
+the grade's at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late, cells
+     - Late, clock cells
+     - Late, nets
+     - Early, cells
+     - Early, nets
+   * - SS (0.63 V, 100 C)
+     - 1.113
+     - 1.113
+     - 1.05
+     - 0.95
+     - 0.95
+   * - FF (0.77 V, 0 C)
+     - 1.05
+     - 1.0815
+     - 1.05
+     - 0.95
+     - 0.95
+
+The check wraps each model in a top with the block's ports, sets these
+derates, the block's driving cell on the clock ports and its 4 fF load on the
+outputs, and compares the model's clock-to-output with the block's own flat
+timing of the same port under the block's constraints. Setup at the top rests
+on the latest output at SS, and hold on the earliest at FF, so these must
+agree within 1%. ``make views`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Port
+     - Arrival
+     - Model (ps)
+     - Block (ps)
+     - Difference
+   * - ``plb_ss.lib``
+     - ``rsp7_desc[0]``
+     - latest
+     - 589.773
+     - 586.855
+     - +0.50%
+   * - ``plb_ss.lib``
+     - ``ring_out_data[12]``
+     - latest
+     - 387.774
+     - 385.083
+     - +0.70%
+   * - ``plb_ss.lib``
+     - ``rx2_ready``
+     - latest
+     - 457.161
+     - 454.688
+     - +0.54%
+   * - ``plb_ff.lib``
+     - ``rsp0_pool[0]``
+     - earliest
+     - 198.261
+     - 198.247
+     - +0.01%
+   * - ``plb_ff.lib``
+     - ``ring_out_data[13]``
+     - earliest
+     - 135.559
+     - 135.496
+     - +0.05%
+   * - ``plb_ff.lib``
+     - ``rx1_ready``
+     - earliest
+     - 201.655
+     - 201.594
+     - +0.03%
+   * - ``plb_shift_ss.lib``
+     - ``scan_out[0]``
+     - latest
+     - 511.516
+     - 508.179
+     - +0.66%
+   * - ``plb_shift_ff.lib``
+     - ``scan_out[6]``
+     - earliest
+     - 197.377
+     - 197.337
+     - +0.02%
+
+The model is a little slow at SS, mostly because the top's cell derate of
+1.113 also scales the wire delays inside the arcs, which the block derates by
+1.05. The other side is reported but not held to 1%. The earliest arrivals at
+SS agree within 0.07%. The latest arrivals at FF come out up to 1.5% early
+(``rx2_ready`` 241.6 ps against 245.3 ps), because the clock-cell derate of
+1.0815 does not reach the arcs at the top. Setup at FF has over 200 ps of
+slack in the block, so allow for this only where a top path at FF is close.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own SDC sources the grade and the port budget procedures at run
+time, so ``make views`` writes a standalone SDC for each mode and corner
+instead (``plb_func_ss.sdc`` and so on). One file per corner is needed
+because both the derates and the clock arrivals at the registers differ by
+corner. Each file holds the clocks, their uncertainty, the case analysis, the
+driving cell and load of the ports, the grade derates and design rules
+(transition and fanout) of its corner, the port delays and the exceptions
+with their reasons. It sources no file and propagates the clocks itself, so
+you read it on ``plb.v`` and the SPEF of its corner with nothing else.
+
+The block's port budgets count from the mean clock arrival at its registers.
+The standalone files count them from the clock ports instead, with the
+arrival at the register nearest the mean folded into each number. An input
+delay adds the late arrival to its ``-max`` and the early one to its
+``-min``, and an output delay takes the early arrival from its ``-max`` and
+the late one from its ``-min``, as the timer does with a reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` early (ps)
+     - ``core_clk`` late (ps)
+     - ``ring_clk`` early (ps)
+     - ``ring_clk`` late (ps)
+   * - SS
+     - 233.149
+     - 289.290
+     - 105.284
+     - 129.248
+   * - FF
+     - 142.360
+     - 170.572
+     - 69.529
+     - 83.026
+
+The check reads each file in a fresh session on the released netlist and the
+SPEF and Liberty of its corner, and compares it with a session of the
+block's own constraints on the same netlist and parasitics. The worst setup
+and hold slack, the worst transition and fanout slack and the slack of every
+input must agree to 0.1 ps. ``make views`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Setup, block (ps)
+     - Setup, file (ps)
+     - Hold, block (ps)
+     - Hold, file (ps)
+     - Most lost at a port (ps)
+   * - ``plb_func_ss.sdc``
+     - 37.865
+     - 37.866
+     - 24.457
+     - 24.457
+     - 29.315
+   * - ``plb_func_ff.sdc``
+     - 217.466
+     - 217.466
+     - 7.773
+     - 7.773
+     - 11.189
+   * - ``plb_shift_ss.sdc``
+     - 702.342
+     - 702.342
+     - 24.457
+     - 24.457
+     - 29.315
+   * - ``plb_shift_ff.sdc``
+     - 803.892
+     - 803.892
+     - 7.773
+     - 7.773
+     - 11.189
+
+Output paths are the exception. With a reference pin, the timer credits an
+output path with the reconvergence pessimism of the clock path that its
+register shares with the reference register, and no plain number can carry
+that. The standalone files therefore give outputs, and the clock ports that
+their paths start from, up to 29.3 ps less slack at SS and 11.2 ps at FF, and
+never more. The check holds them to that side. No output path is the worst
+in the block, so the worst slacks still agree.
+
+Checks and faults
+~~~~~~~~~~~~~~~~~
+
+``make views-fault`` shows each check failing on a damaged copy in
+``build/views-work/fault``: a slow model without the pin ``ring_in_valid``,
+the abstract closed over the keep-out, a slow shift model with chain 7 on
+``core_clk``, standalone constraints at SS without the late cell derate, and
+a slow model with every table 2% slower.

@@ -1,11 +1,12 @@
-# Hand-off views of one corner
+# Hand-off views of one mode and corner
 
-# Scripts get no arguments, so the corner and the run-time folder come from the environment.
+# Scripts get no arguments, so the mode, the corner and the work folder come from the environment.
 set corner $::env(VIEWS_CORNER)
-set cache_dir $::env(VIEWS_CACHE)
+set mode $::env(VIEWS_MODE)
+set work_dir $::env(VIEWS_WORK)
 source flow/settings.tcl
 source tools/layout_hooks.tcl
-set_thread_count $thread_count
+set_thread_count $::env(VIEWS_THREADS)
 set views_dir build/views
 file mkdir $views_dir
 
@@ -25,12 +26,12 @@ close $channel
 # Open the final layout
 read_db $flow_dir/8_finish.odb
 read_spef $flow_dir/8_finish_$corner.spef
-puts "views: 8_finish at $corner with 8_finish_$corner.spef"
+puts "views: 8_finish at $corner with 8_finish_$corner.spef, mode $mode"
 
 # Copy the constraints without driving cells
 # The timing model counts a port's driving cell into every arc of that port, about 25 ps, and a session cannot
 # unset one, so the model is timed on a run-time copy of the constraints that leaves set_driving_cell out.
-set constraints_dir $cache_dir/constraints_$corner
+set constraints_dir $work_dir/constraints_${mode}_$corner
 file mkdir $constraints_dir
 set dropped 0
 foreach path [glob constraints/*.sdc] {
@@ -49,30 +50,37 @@ puts "views: constraints copied to $constraints_dir without $dropped set_driving
 # The constraints source the grade derates of plb_corner, as in every stage.
 set clock_tree_built 1
 set plb_corner $corner
-read_sdc $constraints_dir/plb_func.sdc
+read_sdc $constraints_dir/plb_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Write the timing model and the parasitics
+# Write the timing model
 # The model carries the derates in its setup and hold checks only. Its clock-to-output arcs leave them out and
 # take the chip's derates (Twinspot-PLB integration notes, Hand-off views).
-write_timing_model -library_name plb_$corner -cell_name plb $views_dir/plb_$corner.lib
-file copy -force $flow_dir/8_finish_$corner.spef $views_dir/plb_$corner.spef
-puts "views: plb_$corner.lib and plb_$corner.spef written"
+set library [expr {$mode eq "func" ? "plb_$corner" : "plb_${mode}_$corner"}]
+write_timing_model -library_name $library -cell_name plb $views_dir/$library.lib
+puts "views: $library.lib written"
+
+# Copy the parasitics
+if {$mode eq "func"} {
+    file copy -force $flow_dir/8_finish_$corner.spef $views_dir/plb_$corner.spef
+    puts "views: plb_$corner.spef written"
+}
 
 # Write the corner-free views once
-# The slow session writes them, since the abstract, the netlist and the layout are the same at every corner.
-if {$corner eq "ss"} {
+# The slow functional session writes them, since the abstract, the netlist and the layout are the same at every
+# corner.
+if {$mode eq "func" && $corner eq "ss"} {
     # Write the abstract
     # The block owns M1 to M7, so one micron of detail at the edge is enough to reach the pins. The abstract comes
     # out closed over the monitor keep-out too, where the chip places its monitor, so the implant layers and M1 to
     # M4 are opened there.
-    write_closed_abstract $cache_dir/plb_closed.lef 1.0
+    write_closed_abstract $work_dir/plb_closed.lef 1.0
     set keepout ""
     foreach blockage [[ord::get_db_block] getBlockages] {
         if {![$blockage isSoft]} { set keepout [$blockage getBBox] }
     }
     set hole [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] { ord::dbu_to_microns $value }]
-    exec python3 scripts/open_keepout.py $cache_dir/plb_closed.lef $views_dir/plb.lef {*}$hole \
+    exec python3 scripts/open_keepout.py $work_dir/plb_closed.lef $views_dir/plb.lef {*}$hole \
         M1 M2 M3 M4 LVTN LVTP SLVTN SLVTP >@ stdout
 
     # Write the netlist without taps and fill

@@ -20,7 +20,15 @@ proc missing_names {names reference} {
 }
 
 # Check every view is there
-foreach view {plb.lef plb_ss.lib plb_ff.lib plb.v plb.def plb.gds plb_ss.spef plb_ff.spef} {
+set models {
+    plb_ss.lib       plb_ss       func  ss
+    plb_ff.lib       plb_ff       func  ff
+    plb_shift_ss.lib plb_shift_ss shift ss
+    plb_shift_ff.lib plb_shift_ff shift ff
+}
+set constraints {plb_func_ss.sdc plb_func_ff.sdc plb_shift_ss.sdc plb_shift_ff.sdc}
+set views [list plb.lef plb.v plb.def plb.gds plb_ss.spef plb_ff.spef {*}$constraints]
+foreach view [concat $views [lmap {model library mode corner} $models { set model }]] {
     if {![file exists $views_dir/$view] || [file size $views_dir/$view] == 0} { fail "$view is missing or empty" }
 }
 if {$failures} {
@@ -131,24 +139,28 @@ if {[catch {read_lef $views_dir/plb.lef} message]} {
 }
 
 # Check each timing model
-# The functional mode holds scan_en and test_mode by case analysis, so they are the only ports without arcs.
+# Both modes hold scan_en and test_mode by case analysis, so they are the only ports without arcs. Scan chains 0 to 6
+# shift on core_clk and chain 7 on ring_clk.
 set clocks {core_clk ring_clk}
 set constant_ports {scan_en test_mode}
-foreach corner {ss ff} {
-    set model plb_$corner.lib
+set scan_clocks {}
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    dict set scan_clocks $chain [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
+}
+foreach {model library mode corner} $models {
     if {[catch {read_liberty $views_dir/$model} message]} {
         fail "$model does not read: $message"
         continue
     }
-    set cell [get_lib_cells -quiet plb_$corner/plb]
+    set cell [get_lib_cells -quiet $library/plb]
     if {$cell eq ""} {
-        fail "$model has no cell plb in library plb_$corner"
+        fail "$model has no cell plb in library $library"
         continue
     }
 
     # Compare the pins with the ports
     set pins {}
-    foreach port [get_lib_pins plb_$corner/plb/*] {
+    foreach port [get_lib_pins $library/plb/*] {
         if {![$port is_bus] && ![$port is_pwr_gnd]} { lappend pins [$port name] }
     }
     set missing [missing_names $pins $signal_ports]
@@ -170,7 +182,7 @@ foreach corner {ss ff} {
             dict lappend clock_roles $to [$arc_set role]
         } elseif {[$from name] in $clocks} {
             dict lappend clock_roles [$from name] [$arc_set role]
-            dict set timed $to 1
+            dict lappend timed $to [list [$from name] [$arc_set role]]
         }
         incr arc_count
     }
@@ -188,7 +200,18 @@ foreach corner {ss ff} {
     if {[llength $untimed]} {
         fail "$model has no arc to a clock at [llength $untimed] of its [llength $pins] pins: [lrange $untimed 0 9]"
     }
-    puts "views: $model has cell plb with [llength $pins] pins and $arc_count arc sets"
+
+    # Check each scan port against its chain's clock
+    dict for {chain clock} $scan_clocks {
+        foreach {pin roles} [list "scan_in\[$chain\]" {setup hold} "scan_out\[$chain\]" {"Reg Clk to Q"}] {
+            set arcs [expr {[dict exists $timed $pin] ? [dict get $timed $pin] : {}}]
+            foreach role $roles {
+                if {[list $clock $role] ni $arcs} { fail "$model has no $role arc from $clock at $pin" }
+            }
+        }
+    }
+    puts "views: $model ($mode, [string toupper $corner]) has cell plb with [llength $pins] pins and $arc_count\
+        arc sets"
 }
 
 if {$failures} {
@@ -196,23 +219,67 @@ if {$failures} {
     exit 1
 }
 
+# Read the grade derates of each corner
+set grade_lines {}
+foreach corner {ss ff} {
+    set path $grade_dir/derate_$corner.tcl
+    if {![file exists $path]} {
+        puts "views: FAIL  $path is missing"
+        exit 1
+    }
+    set channel [open $path]
+    set derates [dict create]
+    foreach line [split [read $channel] \n] {
+        set pattern {^set_timing_derate -(late|early) (-clock )?-(cell|net)_delay ([0-9.]+)$}
+        if {[regexp $pattern $line -> side clock kind value]} {
+            dict set derates $side [expr {$clock ne "" ? "clock" : $kind}] $value
+        }
+    }
+    close $channel
+    foreach key {{late cell} {late net} {early cell} {early net}} {
+        if {![dict exists $derates {*}$key]} {
+            puts "views: FAIL  $path has no [join $key] derate"
+            exit 1
+        }
+    }
+    if {![dict exists $derates late clock]} { dict set derates late clock [dict get $derates late cell] }
+    lappend grade_lines [format "%s: late %s on cells, %s on clock cells, %s on nets, early %s on cells, %s on nets" \
+        [string toupper $corner] [dict get $derates late cell] [dict get $derates late clock] \
+        [dict get $derates late net] [dict get $derates early cell] [dict get $derates early net]]
+}
+set corner_names {ss "SS, 0.63 V, 100 C" ff "FF, 0.77 V, 0 C"}
+
 # Write the manifest
 # It is written only once every check has passed, so a folder with a manifest holds checked views.
 if {[catch {exec git describe --always --dirty} commit]} { set commit unknown }
 set manifest [open $views_dir/README w]
 puts $manifest "Hand-off views of plb from commit $commit, checked by make views\n"
-puts $manifest [format "%-12s  %-42s  %-32s  %s" File View Source Corner]
-foreach {view content source corner} {
-    plb.lef      "abstract, pins, supply pins, obstructions" 8_finish.odb                     any
-    plb_ss.lib   "timing model, functional mode"             "8_finish.odb, 8_finish_ss.spef" "SS, 0.63 V, 100 C"
-    plb_ff.lib   "timing model, functional mode"             "8_finish.odb, 8_finish_ff.spef" "FF, 0.77 V, 0 C"
-    plb.v        "netlist without taps and fill"             8_finish.odb                     any
-    plb.def      "layout"                                    "final.def of 8_finish"          any
-    plb.gds      "layout merged with the cells"              "final.gds of 8_finish"          any
-    plb_ss.spef  "extracted parasitics"                      8_finish_ss.spef                 "SS, 0.63 V, 100 C"
-    plb_ff.spef  "extracted parasitics"                      8_finish_ff.spef                 "FF, 0.77 V, 0 C"
-} {
-    puts $manifest [format "%-12s  %-42s  %-32s  %s" $view $content $source $corner]
+set row "%-16s  %-42s  %-10s  %-17s  %-32s  %s"
+puts $manifest [format $row File View Mode Corner Derates Source]
+set rows {
+    plb.lef  "abstract, pins, supply pins, obstructions" any any none 8_finish.odb
+    plb.v    "netlist without taps and fill"             any any none 8_finish.odb
+    plb.def  "layout"                                    any any none "final.def of 8_finish"
+    plb.gds  "layout merged with the cells"              any any none "final.gds of 8_finish"
 }
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    lappend rows plb_$corner.lib "timing model" functional $corner "$tag grade in checks, none in arcs" \
+        "8_finish.odb, 8_finish_$corner.spef"
+    lappend rows plb_shift_$corner.lib "timing model" "scan shift" $corner "$tag grade in checks, none in arcs" \
+        "8_finish.odb, 8_finish_$corner.spef"
+    lappend rows plb_func_$corner.sdc "standalone constraints" functional $corner "$tag grade" \
+        "constraints/plb_func.sdc, plb.v, plb_$corner.spef"
+    lappend rows plb_shift_$corner.sdc "standalone constraints" "scan shift" $corner "$tag grade" \
+        "constraints/plb_shift.sdc, plb.v, plb_$corner.spef"
+    lappend rows plb_$corner.spef "extracted parasitics" any $corner none 8_finish_$corner.spef
+}
+foreach {view content mode corner derates source} $rows {
+    if {[dict exists $corner_names $corner]} { set corner [dict get $corner_names $corner] }
+    puts $manifest [format $row $view $content $mode $corner $derates $source]
+}
+puts $manifest "\nGrade derates, in the checks of the timing models and in the standalone constraints. The"
+puts $manifest "clock-to-output arcs of the models carry none and take the same derates at the top."
+foreach line $grade_lines { puts $manifest "  $line" }
 close $manifest
 puts "views: all checks pass, manifest in $views_dir/README"

@@ -100,7 +100,7 @@ section Hand-off views).
 | `flow/` | Layout stages in OpenROAD commands, the routed repair, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `tests/` | Own checks: four-state reset check, scan shift simulation and the layout gate's damaged inputs |
+| `tests/` | Own checks: four-state reset check, scan shift simulation, and the damaged inputs of the layout gate and the view checks |
 | `scripts/` | Content-keyed build stages, clock-layer and SLVT checks, the abstract's keep-out opening and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
