@@ -153,7 +153,7 @@ gate-fault: gate
 	$(call gate_damage,open,routed nets)
 	$(call gate_damage,short,router violations)
 
-flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault views views-fault
+flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault views views-fault pins-fault keepout-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
 # The simulator and the equivalence checker refuse paths through a symbolic link, and build/ may be one.
@@ -208,7 +208,7 @@ VIEWS_DIR := build/views
 VIEWS_WORK := build/views-work
 VIEWS_SESSIONS := func_ss func_ff shift_ss shift_ff
 VIEWS_ENV = VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=$(THREADS)
-views: finish
+views: finish pins
 	rm -f $(VIEWS_DIR)/README
 	mkdir -p $(VIEWS_WORK)/logs
 	for script in views views_sdc views_sdc_check views_arcs; do \

@@ -249,6 +249,12 @@ foreach corner {ss ff} {
 }
 set corner_names {ss "SS, 0.63 V, 100 C" ff "FF, 0.77 V, 0 C"}
 
+# Expect the pin order, which make pins writes and checks before the views
+if {![file exists $views_dir/plb_pins.csv]} {
+    puts "views: FAIL  $views_dir/plb_pins.csv is missing"
+    exit 1
+}
+
 # Write the manifest
 # It is written only once every check has passed, so a folder with a manifest holds checked views.
 if {[catch {exec git describe --always --dirty} commit]} { set commit unknown }
@@ -261,6 +267,7 @@ set rows {
     plb.v    "netlist without taps and fill"             any any none 8_finish.odb
     plb.def  "layout"                                    any any none "final.def of 8_finish"
     plb.gds  "layout merged with the cells"              any any none "final.gds of 8_finish"
+    plb_pins.csv "pin order, checked by make pins"       any any none "final.def of 8_finish"
 }
 foreach corner {ss ff} {
     set tag [string toupper $corner]
