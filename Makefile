@@ -259,7 +259,7 @@ views-fault: views
 	fi
 	grep 'views: FAIL  underated.sdc setup' $(VIEWS_WORK)/fault/underated.log
 	python3 tests/views/scale_model.py 1.02 $(VIEWS_DIR)/plb_ss.lib $(VIEWS_WORK)/fault/slower_ss.lib
-	if VIEWS_MODEL=$(VIEWS_WORK)/fault/slower_ss.lib VIEWS_MODE=func VIEWS_CORNER=ss $(VIEWS_ENV) \
+	if VIEWS_MODEL=$(VIEWS_WORK)/fault/slower_ss.lib VIEWS_PENDING=/dev/null VIEWS_MODE=func VIEWS_CORNER=ss $(VIEWS_ENV) \
 	    $(PLACE_AND_ROUTE) flow/views_arcs.tcl > $(VIEWS_WORK)/fault/slower.log 2>&1; then \
 	    echo "views-fault: the arc check passed a model 2% slower"; exit 1; \
 	fi

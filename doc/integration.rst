@@ -392,11 +392,14 @@ with their reasons. It sources no file and propagates the clocks itself, so
 you read it on ``plb.v`` and the SPEF of its corner with nothing else.
 
 The block's port budgets count from the mean clock arrival at its registers.
-The standalone files count them from the clock ports instead, with the
-arrival at the register nearest the mean folded into each number. An input
-delay adds the late arrival to its ``-max`` and the early one to its
-``-min``, and an output delay takes the early arrival from its ``-max`` and
-the late one from its ``-min``, as the timer does with a reference pin.
+The standalone files name the clock pin of the register nearest that mean
+as the reference pin of each port delay, as the block's own constraints do
+once the tree is built, so the timer credits the clock path that a port's
+register shares with the reference. A comment above the port delays gives
+the reference pin's early and late arrival at the corner, for a chip that
+counts from its clock ports instead. A plain number in place of the
+reference pin would leave the outputs up to 30 ps short at SS, because the
+shared clock path is then no longer credited.
 
 .. list-table::
    :header-rows: 1

@@ -40,9 +40,10 @@ foreach port [get_ports *] {
 close $figures
 
 # Find the register at the mean arrival of each clock
-# The port budgets count from its clock pin. An input adds its late arrival to -max and its early one to -min, and
-# an output takes the early one from -max and the late one from -min, as the timer does with a reference pin.
+# The port budgets count from its clock pin, which the standalone constraints name as the reference pin. A plain
+# number in its place would lose the credit for the clock path that an output's launching register shares with it.
 set arrivals [dict create]
+set references [dict create]
 foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
     set words [at_mean_arrival $clock]
     if {[llength $words] != 4} {
@@ -53,6 +54,7 @@ foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
     set early [get_property $reference arrival_min_rise]
     set late [get_property $reference arrival_max_rise]
     dict set arrivals $clock [list $early $late]
+    dict set references $clock [get_full_name $reference]
     puts [format "views: %s arrives at %.3f ps early and %.3f ps late at %s" $clock $early $late \
         [get_full_name $reference]]
 }
@@ -63,21 +65,18 @@ proc refuse {path command} {
     exit 1
 }
 
-# Resolve a port delay to a plain number against its clock
+# Resolve a port delay to its clock and reference pin
 proc resolve_delay {command path} {
-    global arrivals offset_clocks
-    if {![regexp {^set_(input|output)_delay\s} $command -> direction]} { refuse $path $command }
+    global references offset_clocks
+    if {![regexp {^set_(input|output)_delay\s} $command]} { refuse $path $command }
     while {[regexp -indices {\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)} $command span name_span side_span value_span]} {
         set name [string range $command {*}$name_span]
         set side [string range $command {*}$side_span]
         set value [string range $command {*}$value_span]
         if {![dict exists $offset_clocks $name]} { refuse $path $command }
         set clock [dict get $offset_clocks $name]
-        lassign [dict get $arrivals $clock] early late
-        set arrival [expr {($direction eq "input") == ($side eq "max") ? $late : $early}]
-        set delay [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
         set command [string replace $command [lindex $span 0] [lindex $span 1] \
-            [format "-clock %s -%s %.3f" $clock $side $delay]]
+            [format "-clock %s -reference_pin \[get_pins {%s}\] -%s %s" $clock [dict get $references $clock] $side $value]]
     }
     return $command
 }
@@ -181,7 +180,8 @@ proc copy_constraints {path {grade_file 0}} {
         foreach name [lsort -decreasing [dict keys $object_lists]] {
             set line [string map [list "\$$name" [dict get $object_lists $name]] $line]
         }
-        if {[string first "\$" $line] >= 0 || [string first "{*}" $line] >= 0} { refuse $path $line }
+        set bare [regsub -all {\[get_pins \{[^\}]*\}\]} $line {}]
+        if {[string first "\$" $bare] >= 0 || [string first "{*}" $bare] >= 0} { refuse $path $line }
         lappend lines {*}$pending $line
         set pending {}
     }
@@ -198,13 +198,14 @@ set offset_clocks [dict create]
 set propagated 0
 copy_constraints constraints/plb_$mode.sdc
 
-# Note the folded arrivals above the port delays
-set note [list "# Count port delays from the clock ports" \
-    "# The budgets count from the mean clock arrival at the registers, which is folded into each delay. An input adds" \
-    "# the late arrival to -max and the early one to -min, and an output takes the early one from -max and the late" \
-    "# one from -min."]
+# Note the reference registers above the port delays
+set note [list "# Count port delays from the mean clock arrival" \
+    "# Each budget counts from the clock pin of a register at the mean arrival of its clock, named as the reference" \
+    "# pin, so that the timer credits the clock path that the port's register shares with it. At the chip's clock" \
+    "# port the reference arrives as follows."]
 dict for {clock times} $arrivals {
-    lappend note [format "# %s arrives %.3f ps early and %.3f ps late at %s." $clock {*}$times $corner_tag]
+    lappend note [format "# %s at %s: %.3f ps early and %.3f ps late at %s." $clock [dict get $references $clock] \
+        {*}$times $corner_tag]
 }
 set first_delay [lsearch -regexp $lines {^set_(input|output)_delay }]
 set at [expr {$first_delay - 1}]
