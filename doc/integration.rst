@@ -214,13 +214,15 @@ with each file's mode, corner, derates and source.
        and the obstructions
      - any
      - any
-     - The die's size, every port as a pin, the keep-out open on M1 to M4
+     - The die's size, every port as a pin, the keep-out open exactly on M1
+       to M4
    * - ``plb_ss.lib``, ``plb_ff.lib``
      - Timing model
      - functional
      - SS, FF
      - Every signal port as a pin, arcs at both clocks, every scan port
        timed to its chain's clock, clock-to-output within 1% of the block
+       except the ring outputs (open, see Timing models)
    * - ``plb_shift_ss.lib``, ``plb_shift_ff.lib``
      - Timing model
      - scan shift
@@ -310,7 +312,8 @@ derates, the block's driving cell on the clock ports and its 4 fF load on the
 outputs, and compares the model's clock-to-output with the block's own flat
 timing of the same port under the block's constraints. Setup at the top rests
 on the latest output at SS, and hold on the earliest at FF, so these must
-agree within 1%. ``make views`` gave:
+agree within 1%. On the released layout (run ``signoff-6``) ``make views``
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -322,61 +325,68 @@ agree within 1%. ``make views`` gave:
      - Block (ps)
      - Difference
    * - ``plb_ss.lib``
-     - ``rsp7_desc[0]``
+     - ``rsp1_desc[58]``
      - latest
-     - 589.773
-     - 586.855
-     - +0.50%
+     - 582.057
+     - 578.606
+     - +0.60%
    * - ``plb_ss.lib``
-     - ``ring_out_data[12]``
+     - ``ring_out_data[10]``
      - latest
-     - 387.774
-     - 385.083
-     - +0.70%
+     - 420.544
+     - 415.000
+     - +1.34%, open
    * - ``plb_ss.lib``
      - ``rx2_ready``
      - latest
-     - 457.161
-     - 454.688
-     - +0.54%
+     - 457.071
+     - 454.216
+     - +0.63%
    * - ``plb_ff.lib``
-     - ``rsp0_pool[0]``
+     - ``rsp7_pool[0]``
      - earliest
-     - 198.261
-     - 198.247
+     - 197.566
+     - 197.553
      - +0.01%
    * - ``plb_ff.lib``
-     - ``ring_out_data[13]``
+     - ``ring_out_data[6]``
      - earliest
-     - 135.559
-     - 135.496
-     - +0.05%
+     - 171.210
+     - 168.729
+     - +1.47%, open
    * - ``plb_ff.lib``
-     - ``rx1_ready``
+     - ``rx0_ready``
      - earliest
-     - 201.655
-     - 201.594
-     - +0.03%
+     - 206.703
+     - 206.727
+     - -0.01%
    * - ``plb_shift_ss.lib``
      - ``scan_out[0]``
      - latest
-     - 511.516
-     - 508.179
-     - +0.66%
+     - 571.907
+     - 567.754
+     - +0.73%
    * - ``plb_shift_ff.lib``
-     - ``scan_out[6]``
+     - ``scan_out[4]``
      - earliest
-     - 197.377
-     - 197.337
-     - +0.02%
+     - 198.486
+     - 198.601
+     - -0.06%
 
-The model is a little slow at SS, mostly because the top's cell derate of
-1.113 also scales the wire delays inside the arcs, which the block derates by
-1.05. The other side is reported but not held to 1%. The earliest arrivals at
-SS agree within 0.07%. The latest arrivals at FF come out up to 1.5% early
-(``rx2_ready`` 241.6 ps against 245.3 ps), because the clock-cell derate of
-1.0815 does not reach the arcs at the top. Setup at FF has over 200 ps of
-slack in the block, so allow for this only where a top path at FF is close.
+The ring outputs miss the 1% at both corners, and the miss stands in the
+open items. At FF the arc from the block's clock pin agrees within 0.1%
+(163.0 against 163.1 ps), and the difference lies in the driving cell at
+``ring_clk``: in the block it drives the routed port net, and at the top the
+model's lumped pin capacitance of 12 fF, which makes it 8.2 ps slow instead
+of 5.6 ps. ``core_clk`` has a pin of 2.9 fF, so its outputs agree. At SS the
+top's cell derate of 1.113 also scales the wires inside the arcs, which the
+block derates by 1.05, and the latest arrivals at SS come out up to 1.34%
+late, which is on the safe side for setup. Time ``ring_out`` hold at the top
+with 2.5 ps of margin. The other side is reported but not held to 1%. The
+latest arrivals at FF come out up to 1.4% early (``rx2_ready`` 248.2 ps
+against 251.8 ps), because the clock-cell derate of 1.0815 does not reach
+the arcs at the top. Setup at FF has over 260 ps of slack in the block, so
+allow for this only where a top path at FF is close.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -410,21 +420,22 @@ shared clock path is then no longer credited.
      - ``ring_clk`` early (ps)
      - ``ring_clk`` late (ps)
    * - SS
-     - 233.149
-     - 289.290
-     - 105.284
-     - 129.248
+     - 233.336
+     - 291.133
+     - 109.798
+     - 133.645
    * - FF
-     - 142.360
-     - 170.572
-     - 69.529
-     - 83.026
+     - 144.765
+     - 173.379
+     - 67.085
+     - 79.133
 
 The check reads each file in a fresh session on the released netlist and the
 SPEF and Liberty of its corner, and compares it with a session of the
 block's own constraints on the same netlist and parasitics. The worst setup
 and hold slack, the worst transition and fanout slack and the slack of every
-input must agree to 0.1 ps. ``make views`` gave:
+input must agree to 0.1 ps, and no port may get more slack than in the
+block. On the released layout (run ``signoff-6``) ``make views`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -436,37 +447,29 @@ input must agree to 0.1 ps. ``make views`` gave:
      - Hold, file (ps)
      - Most lost at a port (ps)
    * - ``plb_func_ss.sdc``
-     - 37.865
-     - 37.866
-     - 24.457
-     - 24.457
-     - 29.315
+     - 48.857
+     - 48.857
+     - 15.059
+     - 15.059
+     - 0.000
    * - ``plb_func_ff.sdc``
-     - 217.466
-     - 217.466
-     - 7.773
-     - 7.773
-     - 11.189
+     - 264.846
+     - 264.846
+     - 8.278
+     - 8.278
+     - 0.000
    * - ``plb_shift_ss.sdc``
-     - 702.342
-     - 702.342
-     - 24.457
-     - 24.457
-     - 29.315
+     - 731.928
+     - 731.928
+     - 15.059
+     - 15.059
+     - 0.000
    * - ``plb_shift_ff.sdc``
-     - 803.892
-     - 803.892
-     - 7.773
-     - 7.773
-     - 11.189
-
-Output paths are the exception. With a reference pin, the timer credits an
-output path with the reconvergence pessimism of the clock path that its
-register shares with the reference register, and no plain number can carry
-that. The standalone files therefore give outputs, and the clock ports that
-their paths start from, up to 29.3 ps less slack at SS and 11.2 ps at FF, and
-never more. The check holds them to that side. No output path is the worst
-in the block, so the worst slacks still agree.
+     - 818.466
+     - 818.466
+     - 8.278
+     - 8.278
+     - 0.000
 
 Checks and faults
 ~~~~~~~~~~~~~~~~~
