@@ -81,8 +81,7 @@ close $summary
 
 # Write the layer set-up for the merge
 # KLayout finds the LEFs of a .lyt relative to the DEF, so a run-time copy names them by full path.
-set cache /var/cache/plb
-file mkdir $cache
+set cache [file normalize $flow_dir]
 set channel [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel
