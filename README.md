@@ -12,47 +12,76 @@ under a long-life grade, with 40 pools and 20 SRAM macros.
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `signoff-4` (runs/README.rst), with the supply grid left
+routed layout of run `signoff-5` (runs/README.rst), with the supply grid left
 out.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-`e2df686` ended in `SIGNOFF PASS plb: 28 passed` (run `signoff-4`,
-runs/signoff-full.rst, excerpts in `runs/signoff-4/`), and every own check
-passed on the same layout. The list of open items, `signoff/pending`, is
-empty. The RTL is frozen at commit `fb36b5b` (doc/plan.rst, section RTL
-freeze), and the outline is fixed at a die of 255.312 x 205.200 um
+## Release 1.0
+
+Release 1.0 is signed off. `make signoff` from a clean checkout gave
+`SIGNOFF PASS plb: 28 passed` under the long-life grade, in both modes and at
+every corner, and every own check passed on the same layout
+(runs/signoff-full.rst). The release commit, its tag and the record of its
+release run are named in runs/signoff-full.rst, section Release 1.0. The
+figures below come from run `signoff-5`, which `make signoff-record` made
+from a clean checkout of commit `b30d097`. That commit builds the same
+layout as the release, and the release run compares its figures with them.
+
+What is delivered: the RTL, frozen at commit `fb36b5b` with one later change
+that registers the credit inputs (doc/plan.rst, section RTL freeze), the
+testbench, the constraints by mode, the flow from synthesis to the routed
+repair, and the hand-off views that `make views` builds and checks: GDS, LEF
+abstract, netlist, DEF, SPEF and timing models at SS and FF in both modes,
+a standalone SDC for each mode and corner, and the pin order
+(doc/integration.rst). The outline is fixed at a die of 255.312 x 205.200 um
 (52,390 um2) with a core of 250.992 x 200.880 um.
+
+What stays open, with its reason:
+
+* The timing models of the ring outputs miss the 1% that the integration
+  notes hold them to: +1.34% at SS and +1.47% at FF. The arcs agree, and the
+  difference is the driving cell at the `ring_clk` port and the derate of the
+  wires inside the arcs (`signoff/pending`, row `model_arcs`, and
+  doc/integration.rst, section Timing models).
+* Two mutants survive. Neither can change a port or a readable register, and
+  tb/README.rst, section Surviving mutants, gives the argument.
+* SRAM timing and power rest on typical-only views of the macros, so paths
+  through them and the power figures are estimates.
+* Routed utilization is 60.4%, below the 62% at which the outline was fixed,
+  because ordering the scan chains by clock leaf removed 8,700 hold buffers
+  after the freeze (runs/hold-classes.rst).
 
 ## Targets and results
 
-Figures come from run `signoff-4` unless the last column names another run
-or target. The own checks ran on the same layout as part of `make signoff`.
+Figures come from run `signoff-5` unless the last column names another run.
+The own checks ran on the same layout as part of `make signoff-record`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | testbench `test=latency` |
-| Cells | about 85,000 (ceiling 170,000) | 74,120 synthesized at 40 pools, 97,068 placed | runs/size.rst |
-| Setup at SS, grade derates, OCV | at least 0 | +39.1 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +24.1 ps SS, +7.6 ps FF | sign-off `slack` |
+| Cells | about 85,000 (ceiling 170,000) | 74,627 synthesized at 40 pools, 88,068 placed | runs/size.rst |
+| Setup at SS, grade derates, OCV | at least 0 | +59.5 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +19.1 ps SS, +8.0 ps FF | sign-off `slack` |
 | Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc` |
 | Coverage, lines and branches | 90% each | 99.4%, 98.5% | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | sign-off `electrical` |
-| Clock transition | 75 ps | no pin over (39 ps worst at a register) | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3% | 2.11% VDD, 1.56% VSS | sign-off `ir` |
-| Power on the workload | reported | 156.3 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
-| Die area, outline fixed at RTL freeze | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | sign-off `project` |
-| Utilization (core less keep-out) | 62% | 61.9% routed | flow report |
-| SLVT share of cells | at most 28% | 2.1% | `make slvt` |
-| Clock skew, own measure | 60 ps | 32.8 ps at SS, 28.7 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 299 ps at SS, 183 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 96.9% | `make clock-layers` |
+| Clock transition | 75 ps | no pin over (34 ps at the register pins at TT, the command's figure) | `make gate`, sign-off `clocks` |
+| Static IR drop per rail | at most 3% | 1.92% VDD, 1.34% VSS | sign-off `ir` |
+| Power on the workload | reported | 155.7 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
+| Die area, outline fixed at RTL freeze | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | sign-off `goals` |
+| Utilization (core less keep-out) | 62% at the freeze | 60.4% routed (the command's own measure 58.9%) | flow report |
+| SLVT share of cells | at most 28% | 1.9% | `make slvt` |
+| Clock skew, own measure | 60 ps | 35.0 ps at SS, 26.6 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 300 ps at SS, 184 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 97.5% | `make clock-layers` |
 | Scan shift through every chain | all 8 chains | pass | `make scan-sim` |
 | No control output unknown after reset | none | pass | `make xcheck` |
-| Final netlist equal to the RTL | proved | proved, 3,303 points | `make equivalence` |
+| Final netlist equal to the RTL | proved | proved | `make equivalence` |
 | Layout gate | no failed item | 23 of 23 | `make gate` |
-| Protocol models | no error, under 5 minutes | pass (47 s, 135 s, 85 s) | `make model`, not run again since `signoff-2` |
+| Pin order against the floorplan | every port in order | 952 of 952 | `make pins` |
+| Hand-off views | every check | pass, model arcs of the ring outputs open | `make views` |
+| Protocol models | no error, under 5 minutes | pass (46 s, 140 s, 78 s) | `make model` and `make model-faults`, run on commit `44d829c` |
 
 SRAM timing and power rest on typical-only views of the macros, so paths
 through them and the power figures are estimates.
@@ -72,19 +101,22 @@ models, outside CI).
     make ci
 
 This is what `.ci/run` calls. It runs the reference model's tests, the
-sign-off command's lock, design, testbench and mutants checks, the flow at
-full size to the GDS with the routed repair stage and its timing reports, the
-floorplan, scan, clock, clock-layer and SLVT checks, the layout gate, the
-hand-off views, each own check once more on a damaged input to see it fail,
-the equivalence proof of the final netlist, and the early sign-off of the
-constraints and taps on the placed layout. It took 12 minutes in a fresh
-clone of commit `a8f52d9` with an empty home folder.
+sign-off command's lock, design, testbench, coverage and mutants checks, the
+flow at full size to the GDS with the routed repair stage and its timing
+reports, the floorplan, scan, clock, clock-layer and SLVT checks, the layout
+gate, the hand-off views and the pin order, each own check once more on a
+damaged input to see it fail, the equivalence proof of the final netlist,
+and the early sign-off of the constraints and taps on the placed layout. It
+took 13 minutes in a fresh clone of commit `f3b398f` with an empty home
+folder.
 
 `make signoff` rebuilds everything from a clean checkout, runs the own checks
-and then the whole sign-off command with `--record`, and writes a summary to
-`build/signoff/summary.txt`. It runs outside CI and takes about an hour.
-`make views` writes the hand-off views into `build/views` (doc/integration.rst,
-section Hand-off views).
+and then the whole sign-off command, and writes a summary to
+`build/signoff/summary.txt`. The command compares the main figures with
+`runs/signoff.csv`. After a change that moves them, `make signoff-record`
+renews that file, and the commit that lands it names the change. Both run
+outside CI and take about an hour. `make views` writes the hand-off views
+into `build/views` (doc/integration.rst, section Hand-off views).
 
 ## Layout of the repository
 
