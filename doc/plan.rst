@@ -325,6 +325,10 @@ Scan is full scan with eight chains. Chains 0 to 6 are on ``core_clk`` and
 chain 7 is on ``ring_clk``, so no chain mixes clocks and none ends on a
 synchronizer's first stage. The clock gates on the pool FIFOs, the load
 counters and the rebalance engine take ``test_mode`` on their test enable.
+The chains are stitched by location after global placement, each a strip of
+the die, and ordered again by clock leaf once the tree is built, so that a
+chain crosses from one leaf to the next about 930 times in all instead of
+11,600 and its links need few hold buffers.
 
 Size
 ----
@@ -379,9 +383,9 @@ README shows the placed block.
      - 16,292 um2
      - 8 x 16.72 x 84 + 4 x 16.72 x 42 + 8 x 8.36 x 33.6 um2
    * - Utilization
-     - 62.0% routed (61.9% on the released layout)
+     - 62.0% routed at the freeze, 60.4% on the released layout
      - Cells, taps and macros over the core less the keep-out (runs
-       ``finish-h`` and ``signoff-4``)
+       ``finish-h`` and ``signoff-5``)
    * - Band
      - 74.88 um
      - 200.88 um less the 84 um south row and the 42 um north row
@@ -394,8 +398,10 @@ README shows the placed block.
      - Centred 30 um east of the core centre, in the middle of the band
 
 The factor of 1.35 is the routed cell area over the synthesized one: the scan
-swap, repair and hold buffers, the clock tree and the taps. It gives 62.0% on
-the routed database (runs/outline.rst).
+swap, repair and hold buffers, the clock tree and the taps. It gave 62.0% on
+the routed database at the freeze (runs/outline.rst). Ordering the scan
+chains by clock leaf later removed about 8,700 hold buffers, so the released
+layout reaches 60.4% in the fixed outline (runs/hold-classes.rst).
 
 Outline
 ~~~~~~~
