@@ -166,7 +166,7 @@ drop more room (runs/ir-grid.rst). ``make signoff`` then ran again from a
 clean checkout, of commit ``e2df686``, in 57 minutes and at most 11 GB, and
 ended in ``SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record``. It wrote ``runs/signoff.csv``, and the
-excerpts are in ``runs/signoff-4/``. This is the released layout.
+excerpts are in ``runs/signoff-4/``. This layout was released before 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,55 @@ Report lines::
     pass  drop/VDD: 2.109 % (at most 3), 14.8 mV at clkbuf_7_31__f_core_clk (204.39, 201.15)
     pass  drop/VSS: 1.5576 % (at most 3), 10.9 mV at clkbuf_leaf_255_core_clk (206.334, 201.96)
     SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Record run: signoff-5
+---------------------
+
+The scan chains were then ordered by clock leaf and the credit inputs
+registered (runs/hold-classes.rst), which moved the figures. ``make
+signoff-record`` ran from a clean checkout of commit ``b30d097`` in 55
+minutes, ended in ``SIGNOFF PASS plb: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``, and wrote ``runs/signoff.csv``,
+which commit ``60acf25`` landed. The excerpts are in ``runs/signoff-5/``.
+Every own check passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-4
+     - signoff-5
+   * - Setup slack at SS
+     - +39.1 ps
+     - +59.5 ps
+   * - Hold slack at SS and FF
+     - +24.1 ps, +7.6 ps
+     - +19.1 ps, +8.0 ps
+   * - Clock skew (the command's figure)
+     - 23 ps
+     - 21 ps
+   * - Static IR drop, VDD and VSS
+     - 2.11%, 1.56%
+     - 1.92%, 1.34%
+   * - Power on the workload
+     - 156.3 mW
+     - 155.7 mW
+   * - Cells, synthesized and placed
+     - 74,120, 97,068
+     - 74,627, 88,068
+   * - Utilization, the command's measure and the plan's
+     - 60.4%, 61.9%
+     - 58.9%, 60.4%
+   * - Wire length
+     - 782,978 um
+     - 710,338 um
+
+Report lines::
+
+    PASS  slack        36 of 36 items passed, 977 s
+    PASS  ir           2 of 2 items passed, 1473 s
+    pass  drop/VDD: 1.9211 % (at most 3), 13.4 mV at clkbuf_leaf_312_core_clk (206.334, 200.07)
+    pass  drop/VSS: 1.342 % (at most 3), 9.39 mV at clkbuf_6_30__f_core_clk (155.79, 201.42)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
