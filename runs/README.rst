@@ -319,6 +319,17 @@ give hold at FF.
      - 0
      - 13,172
      - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-6``
+     - 40
+     - full sign-off, release 1.0
+     - 88,068
+     - 59.5
+     - 0.0
+     - 19.1
+     - 1
+     - 0
+     - 13,172
+     - `signoff-full <signoff-full.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

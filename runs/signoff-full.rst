@@ -257,3 +257,83 @@ Report lines::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release 1.0: signoff-6
+----------------------
+
+Commit ``08294ca`` is release 1.0, tagged ``v1.0``. ``make signoff`` ran from
+a clean checkout of it, with ``build/`` linked to an empty folder and an
+empty home folder, in 60 minutes, with at most 10.4 GB in one process. Every
+own check passed, and the sign-off command ended in ``SIGNOFF PASS plb: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its
+record check compared the figures with ``runs/signoff.csv`` of run
+``signoff-5`` and passed all 17. The excerpts are in ``runs/signoff-6/``.
+
+The figures equal those of ``signoff-5`` that the README gives, apart from
+the simulation time of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README (signoff-5)
+     - signoff-6
+   * - Setup slack at SS
+     - +59.5 ps
+     - +59.5 ps
+   * - Hold slack at SS and FF
+     - +19.1 ps, +8.0 ps
+     - +19.1 ps, +8.0 ps
+   * - Static IR drop, VDD and VSS
+     - 1.92%, 1.34%
+     - 1.92%, 1.34%
+   * - Power on the workload
+     - 155.7 mW
+     - 155.7 mW
+   * - Lines and branches covered
+     - 99.4%, 98.5%
+     - 99.4%, 98.5%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Cells, synthesized and placed
+     - 74,627, 88,068
+     - 74,627, 88,068
+   * - Own checks
+     - all pass
+     - all pass (flow setup +48.9 ps SS, hold +8.3 ps FF, gate 23 of 23,
+       pins 952 of 952, views with the listed model arcs open)
+
+Lines of build/signoff/own_checks.log, the flow's final timing::
+
+    flow: final ss setup 48.9 ps, tns 0.0 ps, hold 15.2 ps
+    flow: final ff setup 264.9 ps, tns 0.0 ps, hold 8.3 ps
+
+Lines of build/signoff/summary.txt::
+
+    gate: 23 passed, 0 failed
+    pins: PASS  952 ports in the floorplan order on all four edges
+    views: all checks pass, manifest in build/views/README
+    xcheck: PASS, no control output unknown after reset
+    scan: PASS, every chain shifts its pattern through at its length
+    equivalence: PASS in 35 s: the final netlist is equivalent to the RTL
+    PASS  slack        36 of 36 items passed, 958 s
+    PASS  ir           2 of 2 items passed, 1544 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/plb.toml --release`` then ran on the same build.
+
+It took 53 minutes and ended in the same verdict, ``SIGNOFF PASS plb: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+record check passing on all 17 figures. The open item of the project's own
+view check (``model_arcs`` in ``signoff/pending``) has a key without a colon,
+so it is not a sign-off row, and the verdict was PASS with it listed.
+
+Report lines::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

@@ -12,19 +12,20 @@ under a long-life grade, with 40 pools and 20 SRAM macros.
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `signoff-5` (runs/README.rst), with the supply grid left
-out.
+routed layout of run `signoff-5` (runs/README.rst), which is the layout of
+release 1.0, with the supply grid left out.
 
 ## Release 1.0
 
-Release 1.0 is signed off. `make signoff` from a clean checkout gave
-`SIGNOFF PASS plb: 28 passed` under the long-life grade, in both modes and at
-every corner, and every own check passed on the same layout
-(runs/signoff-full.rst). The release commit, its tag and the record of its
-release run are named in runs/signoff-full.rst, section Release 1.0. The
-figures below come from run `signoff-5`, which `make signoff-record` made
-from a clean checkout of commit `b30d097`. That commit builds the same
-layout as the release, and the release run compares its figures with them.
+Release 1.0 is signed off. It is commit `08294ca`, tagged `v1.0`. `make
+signoff` from a clean checkout of it (run `signoff-6`) gave `SIGNOFF PASS
+plb: 29 passed` under the long-life grade, in both modes and at every corner,
+with the record check passing on all 17 figures of `runs/signoff.csv`, and
+every own check passed on the same layout. `signoff run signoff/plb.toml
+--release` on that build gave the same verdict. The figures below come from
+run `signoff-5`, which `make signoff-record` made from a clean checkout of
+commit `b30d097`. That commit builds the same layout, and the release run
+gave the same figures (runs/signoff-full.rst, section Release 1.0).
 
 What is delivered: the RTL, frozen at commit `fb36b5b` with one later change
 that registers the credit inputs (doc/plan.rst, section RTL freeze), the
@@ -107,8 +108,8 @@ reports, the floorplan, scan, clock, clock-layer and SLVT checks, the layout
 gate, the hand-off views and the pin order, each own check once more on a
 damaged input to see it fail, the equivalence proof of the final netlist,
 and the early sign-off of the constraints and taps on the placed layout. It
-took 13 minutes in a fresh clone of commit `f3b398f` with an empty home
-folder.
+took 13 minutes in a fresh clone of the release commit `08294ca` with an
+empty home folder.
 
 `make signoff` rebuilds everything from a clean checkout, runs the own checks
 and then the whole sign-off command, and writes a summary to
