@@ -39,10 +39,11 @@ a standalone SDC for each mode and corner, and the pin order
 What stays open, with its reason:
 
 * The timing models of the ring outputs miss the 1% that the integration
-  notes hold them to: +1.34% at SS and +1.47% at FF. The arcs agree, and the
-  difference is the driving cell at the `ring_clk` port and the derate of the
-  wires inside the arcs (`signoff/pending`, row `model_arcs`, and
-  doc/integration.rst, section Timing models).
+  notes hold them to: +1.34% at SS and +1.47% at FF. At FF the arc from the
+  clock pin agrees within 0.1%, and the difference is the driving cell at the
+  `ring_clk` port. At SS the derate of the wires inside the arcs adds to it
+  (`signoff/pending`, row `model_arcs`, and doc/integration.rst, section
+  Timing models).
 * Two mutants survive. Neither can change a port or a readable register, and
   tb/README.rst, section Surviving mutants, gives the argument.
 * SRAM timing and power rest on typical-only views of the macros, so paths
