@@ -330,6 +330,7 @@ mutants:
 # renews the file, and the commit that lands it says which change moved them.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 define signoff_run
+	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
 	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 | tee build/signoff/own_checks.log
 	set -o pipefail; signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
@@ -347,10 +348,19 @@ signoff:
 signoff-record:
 	$(call signoff_run,--record)
 
+# Build folder outside the checkout
+# The equivalence checker reads its inputs only from a real folder outside the repository, so build/ must be a link
+# to such a folder. This stops a long run at its start rather than at the proof.
+.PHONY: build-outside
+build-outside:
+	@case "$$(realpath -m build)/" in "$$(pwd -P)"/*) \
+	    echo "make: build/ lies inside the checkout; make it a link to an empty folder outside, for example ln -s \"\$$(mktemp -d)\" build"; \
+	    exit 1;; esac
+
 # Continuous integration
 test: model-test bench
 
-ci: test mutants flow equivalence early
+ci: build-outside test mutants flow equivalence early
 
 clean:
 	rm -rf build/stamps build/grade build/synth build/flow build/signoff

@@ -138,4 +138,8 @@ into `build/views` (doc/integration.rst, section Hand-off views).
 | `scripts/` | Content-keyed build stages, clock-layer and SLVT checks, the abstract's keep-out opening and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
-Build output goes to `build/`, which starts empty.
+Build output goes to `build/`, which starts empty. Make it a link to an empty
+folder outside the checkout before the first build (`ln -s "$(mktemp -d)"
+build`), because the equivalence checker reads its inputs only from a real
+folder outside the repository. `make ci` and `make signoff` stop at once
+otherwise, and `.ci/run` sets the link up itself when `build/` is missing.
