@@ -321,6 +321,17 @@ give hold at FF.
      - `signoff-full <signoff-full.rst>`_
    * - ``signoff-6``
      - 40
+     - full sign-off, first release candidate
+     - 88,068
+     - 59.5
+     - 0.0
+     - 19.1
+     - 1
+     - 0
+     - 13,172
+     - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-7``
+     - 40
      - full sign-off, release 1.0
      - 88,068
      - 59.5

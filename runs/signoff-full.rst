@@ -257,10 +257,10 @@ Report lines::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS plb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.0: signoff-6
-----------------------
+First release candidate: signoff-6
+----------------------------------
 
-Commit ``08294ca`` is release 1.0, tagged ``v1.0``. ``make signoff`` ran from
+Commit ``08294ca`` was the first candidate for release 1.0. ``make signoff`` ran from
 a clean checkout of it, with ``build/`` linked to an empty folder and an
 empty home folder, in 60 minutes, with at most 10.4 GB in one process. Every
 own check passed, and the sign-off command ended in ``SIGNOFF PASS plb: 29
@@ -337,3 +337,70 @@ Report lines::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Continuous integration then failed on that commit. It ran in a checkout whose
+``build/`` was a plain folder, and the equivalence proof refused its run
+folder after 8 minutes, because the checker reads its inputs only from a real
+folder outside the repository::
+
+    equivalence: FAIL: run folder /check/work/main/build/equivalence must be a real folder outside the repository
+    make: *** [Makefile:197: equivalence] Error 1
+
+Commit ``31c97b8`` makes ``.ci/run`` link ``build/`` to a fresh temporary
+folder when it is missing, and a ``build-outside`` target stops ``make ci``
+and ``make signoff`` at their start when ``build/`` lies inside the checkout.
+No input of the build changed. ``.ci/run`` then passed in a fresh clone of
+that commit with no ``build/`` and an empty home folder, in 694 seconds.
+
+Release 1.0: signoff-7
+----------------------
+
+Commit ``31c97b8`` is release 1.0, tagged ``v1.0``. ``make signoff`` ran from
+a clean checkout of it, with ``build/`` linked to an empty folder and an
+empty home folder, in 52 minutes, with at most 10.0 GB in one process. Every
+own check passed, and the sign-off command ended in ``SIGNOFF PASS plb: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+record check passing on all 17 figures of ``runs/signoff.csv``.
+
+The synthesized netlist, the final DEF and the SS SPEF are byte for byte
+those of ``signoff-6``, so the figures of the README, of ``signoff-6`` and
+of the hand-off views in the integration notes hold for this build too. The
+report excerpt is ``runs/signoff-7/report.txt``. It differs from that of
+``signoff-6`` only in the simulation time of the testbench (1.925 s against
+1.874 s) and in the build folder that it names. The worst-path excerpts that
+the same script wrote were equal to those in ``runs/signoff-6/`` line for
+line below their title, so they are not repeated.
+
+Lines of build/signoff/summary.txt::
+
+    gate: 23 passed, 0 failed
+    pins: PASS  952 ports in the floorplan order on all four edges
+    views: all checks pass, manifest in build/views/README
+    xcheck: PASS, no control output unknown after reset
+    scan: PASS, every chain shifts its pattern through at its length
+    equivalence: PASS in 28 s: the final netlist is equivalent to the RTL
+    PASS  slack        36 of 36 items passed, 762 s
+    PASS  ir           2 of 2 items passed, 1892 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The view check lists the model arcs of the ring outputs as open, as in
+``signoff-6`` (+1.34% at SS, +1.47% at FF, ``model_arcs`` in
+``signoff/pending``).
+
+The release bars
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/plb.toml --release`` then ran on the same build.
+
+It took 47 minutes, with at most 10.7 GB in one process, and ended in the
+same verdict, with the record check passing on all 17 figures. The open item
+of the project's own view check (``model_arcs``) has a key without a colon,
+so it is not a sign-off row.
+
+Report lines::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -17,8 +17,8 @@ release 1.0, with the supply grid left out.
 
 ## Release 1.0
 
-Release 1.0 is signed off. It is commit `08294ca`, tagged `v1.0`. `make
-signoff` from a clean checkout of it (run `signoff-6`) gave `SIGNOFF PASS
+Release 1.0 is signed off. It is commit `31c97b8`, tagged `v1.0`. `make
+signoff` from a clean checkout of it (run `signoff-7`) gave `SIGNOFF PASS
 plb: 29 passed` under the long-life grade, in both modes and at every corner,
 with the record check passing on all 17 figures of `runs/signoff.csv`, and
 every own check passed on the same layout. `signoff run signoff/plb.toml
@@ -109,8 +109,8 @@ reports, the floorplan, scan, clock, clock-layer and SLVT checks, the layout
 gate, the hand-off views and the pin order, each own check once more on a
 damaged input to see it fail, the equivalence proof of the final netlist,
 and the early sign-off of the constraints and taps on the placed layout. It
-took 13 minutes in a fresh clone of the release commit `08294ca` with an
-empty home folder.
+took 12 minutes in a fresh clone of the release commit `31c97b8`, with no
+`build/` and an empty home folder.
 
 `make signoff` rebuilds everything from a clean checkout, runs the own checks
 and then the whole sign-off command, and writes a summary to
