@@ -303,6 +303,92 @@ keepout-fault: views
 	fi
 	grep 'views: FAIL  plb.lef .* keep-out' $(KEEPOUT_FAULT_DIR)/check.log
 
+# Functional ECO of release 1.1 on the routed layout of release 1.0
+# The patch applies to a copy of the RTL, the testbench and the design list in build/eco/src, whose other folders
+# link the project's own and whose build folder is build/eco/build. The stages and checks of 1.0 then run on the
+# patched netlist and on the ECO's layout as they are, and 1.0's sources and scripts stay untouched.
+.PHONY: eco-source eco-bench eco-mutants eco-synth eco-netlist eco-layout eco-finish eco-checks eco-views-equal eco-views-equal-fault eco-ci
+ECO_PATCH := eco/min_gap.patch
+ECO_ROOT := build/eco/src
+ECO_BUILD := build/eco/build
+ECO_LINKS := Makefile constraints doc eco flow grade macros model runs scripts sim signoff tests tools
+ECO_STAGE = cd $(ECO_ROOT) && python3 scripts/stage.py
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -o finish -o place -o grade
+ECO_LOGS := $(ECO_BUILD)/flow/logs
+
+# Copy and patch the sources
+eco-source:
+	rm -rf $(ECO_ROOT)
+	mkdir -p $(ECO_ROOT) $(ECO_LOGS)
+	cp -r rtl tb design.json $(ECO_ROOT)/
+	patch -p1 --quiet -d $(ECO_ROOT) < $(ECO_PATCH)
+	for item in $(ECO_LINKS); do ln -s $(CURDIR)/$$item $(ECO_ROOT)/$$item; done
+	ln -s "$$(realpath -m $(ECO_BUILD))" $(ECO_ROOT)/build
+	python3 scripts/eco_design.py $(ECO_ROOT) build/eco/design.json
+
+# Testbench, coverage and mutants on the patched RTL
+eco-bench: eco-source
+	signoff run signoff/plb_eco.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/eco-bench
+
+eco-mutants: eco-source
+	signoff run signoff/plb_eco.toml --only mutants -j $(THREADS) --out build/signoff/eco-mutants
+
+# Synthesis of the patched RTL
+eco-synth: eco-source grade
+	ln -sfn "$$(realpath -m $(GRADE_DIR))" $(ECO_BUILD)/grade
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o grade synth
+
+# Patched netlist with the scan chains of the released layout
+eco-netlist: eco-synth scan-netlist
+	ln -sfn "$$(realpath -m $(SCAN_NETLIST))" $(ECO_BUILD)/released.v
+	$(ECO_STAGE) eco-netlist --in scripts/eco_scan_netlist.py build/released.v build/synth/plb.v --out build/synth/plb_scan.v -- \
+	    bash -c 'python3 scripts/eco_scan_netlist.py build/released.v build/synth/plb.v build/synth/plb_scan.v > build/flow/logs/eco_scan.log || { tail -5 build/flow/logs/eco_scan.log; exit 1; }'
+	grep -v '^flow: chain' $(ECO_LOGS)/eco_scan.log
+
+# Take the patched netlist into the routed layout of 1.0, place and route the change
+eco-layout: eco-netlist finish
+	ln -sfn "$$(realpath -m $(FLOW_DIR))/8_finish.odb" $(ECO_BUILD)/flow/0_start.odb
+	$(ECO_STAGE) eco-layout --in flow/eco_patch.tcl tools/eco_hooks.tcl $(FLOW_COMMON) build/flow/0_start.odb build/synth/plb_scan.v \
+	    --out build/flow/7_eco.odb build/flow/7_eco.def -- \
+	    bash -c '$(PLACE_AND_ROUTE) flow/eco_patch.tcl > build/flow/logs/7_eco.log 2>&1 || { tail -20 build/flow/logs/7_eco.log; exit 1; }'
+	grep '^flow:' $(ECO_LOGS)/7_eco.log
+
+# Fill, final timing and GDS of the ECO, by the finishing stage of 1.0
+eco-finish: eco-layout
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o eco -o grade finish
+
+# Own checks on the ECO's layout and the patched RTL
+eco-checks: eco-finish views
+	$(ECO_MAKE) gate check-clock clock-layers slvt pins views xcheck equivalence
+	CHECK_DEF=$(ECO_BUILD)/flow/final.def $(OPENROAD) flow/check_floorplan.tcl
+	STITCH_LOG=build/flow/logs/eco_scan.log $(ECO_MAKE) scan-sim
+	$(MAKE) --no-print-directory -o views eco-views-equal eco-views-equal-fault
+
+# Abstract and pin order of the ECO equal to those of 1.0
+ECO_VIEWS ?= $(ECO_BUILD)/views
+ECO_EQUAL_VIEWS := plb.lef plb_pins.csv
+eco-views-equal: views
+	for view in $(ECO_EQUAL_VIEWS); do \
+	    if cmp $(VIEWS_DIR)/$$view $(ECO_VIEWS)/$$view; then echo "eco: $$view equal to release 1.0"; \
+	    else echo "eco: FAIL  $$view differs from release 1.0"; exit 1; fi; \
+	done
+
+# Show the comparison failing on an abstract with the pin rx0_desc[3] moved by one track
+ECO_VIEWS_FAULT := $(ECO_BUILD)/views-fault
+eco-views-equal-fault: views
+	rm -rf $(ECO_VIEWS_FAULT) && mkdir -p $(ECO_VIEWS_FAULT)
+	cp $(ECO_BUILD)/views/plb_pins.csv $(ECO_VIEWS_FAULT)/
+	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && /RECT/ && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
+	    $(ECO_BUILD)/views/plb.lef > $(ECO_VIEWS_FAULT)/plb.lef
+	if $(MAKE) --no-print-directory -o views eco-views-equal ECO_VIEWS=$(ECO_VIEWS_FAULT) > $(ECO_VIEWS_FAULT)/check.log 2>&1; then \
+	    echo "eco-views-equal-fault: the comparison passed an abstract with rx0_desc[3] moved"; exit 1; \
+	fi
+	grep 'eco: FAIL' $(ECO_VIEWS_FAULT)/check.log
+
+# ECO in CI: patched testbench, layout through detailed routing, gate and equivalence
+eco-ci: eco-bench eco-finish
+	$(ECO_MAKE) gate equivalence
+
 # Early sign-off of the constraints and taps on the placed layout
 early: place
 	signoff run signoff/plb.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
@@ -325,20 +411,29 @@ bench:
 mutants:
 	signoff run signoff/plb.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
-# Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
+# Whole sign-off: both layouts to GDS, the own checks and the sign-off command on release 1.0 and on the ECO, with
+# a summary of what they found
 # The command compares the main figures with runs/signoff.csv. After a change that moves them, make signoff-record
-# renews the file, and the commit that lands it says which change moved them.
+# renews the file, and the commit that lands it says which change moved them. The two sign-off runs read the same
+# build and write to their own folders, so they run side by side.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
-	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 | tee build/signoff/own_checks.log
-	set -o pipefail; signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full 2>&1 | tee build/signoff/full.log; status=$$?; \
+	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence eco-checks 2>&1 \
+	    | tee build/signoff/own_checks.log
+	signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
+	signoff run signoff/plb_eco.toml $(1) -j 4 --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
-	  echo; echo "Sign-off command (build/signoff/full.log)"; \
-	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/full.log; } > $(SIGNOFF_SUMMARY); \
-	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; exit $$status
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence|eco): ' build/signoff/own_checks.log; \
+	  for run in full eco; do \
+	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
+	  done; } > $(SIGNOFF_SUMMARY); \
+	tail -1 build/signoff/full.log build/signoff/eco.log; \
+	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; \
+	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
 endef
 
 signoff:
@@ -360,7 +455,7 @@ build-outside:
 # Continuous integration
 test: model-test bench
 
-ci: build-outside test mutants flow equivalence early
+ci: build-outside test mutants flow equivalence early eco-ci
 
 clean:
 	rm -rf build/stamps build/grade build/synth build/flow build/signoff

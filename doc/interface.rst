@@ -507,11 +507,68 @@ Core registers
      - RO
      - ``POOLS``
      - Pool count.
+   * - 0x09
+     - ``MIN_GAP``
+     - RW
+     - 0
+     - Bits 15:0 smallest load(H) - load(C) at which the engine's own pass
+       may move a bucket (see Minimum load gap). Commanded moves ignore it.
+       From release 1.1. In release 1.0 the address reads as zero and
+       ignores writes.
    * - others
      - \-
      - RO
      - 0
      - Read as zero, writes ignored.
+
+Minimum load gap
+~~~~~~~~~~~~~~~~
+
+Sampled loads of evenly loaded pools still differ by a few counts, so without
+a bar the engine moves a bucket in nearly every window. ``MIN_GAP`` sets that
+bar. A pass compares load(H) - load(C) with ``MIN_GAP`` once it has scanned
+the buckets of ``H``. If the difference is less than ``MIN_GAP``, the pass starts
+no migration, and the load counters are cleared for the next window as after
+any pass. Otherwise the bucket is chosen exactly as described under
+Migration. Migrations that are already under way, and commanded moves, go on
+as usual either way.
+
+The difference is never negative, so the reset value 0 leaves the choice
+exactly as it is without the register. A move also needs a bucket ``B`` with
+1 <= load(B) < load(H) - load(C), so any difference below 2 moves nothing,
+and ``MIN_GAP`` values 0, 1 and 2 behave alike.
+
+No lane is sampled while a pass runs, so the pool loads of a pass add up to
+the samples of its window. That is ``WINDOW`` (1 when ``WINDOW`` is 0) unless
+``WINDOW`` was written during the window, because a window ends as soon as its
+sample count reaches ``WINDOW``. load(H) - load(C) therefore never exceeds the
+window's samples, and a ``MIN_GAP`` above them stops every move of the
+engine's own. When every sample of a window falls on one pool, load(H) is the
+window's sample count and load(C) is 0, so the difference is known exactly.
+0xFFFF still lets a pass move a bucket when ``WINDOW`` is 65,535 and every
+sample of the window fell on one pool and on at least two of its buckets.
+Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and ``CONTROL`` bit 0
+clear stops the engine's own moves whatever ``MIN_GAP`` holds.
+
+A pass starts in the core cycle in which ``STATE`` bit 9 rises. It reads
+``MIN_GAP`` once, in the core cycle in which it has scanned all 4,096 buckets
+and decides whether to move, ``POOLS`` + 4,101 core cycles after it starts. A
+write that the core carries out before that cycle applies to the pass, and a
+write carried out in that cycle or later applies from the next window's pass.
+A pass therefore decides on one value, the old or the new, never on a mix of
+their bits. A core write through the ring reaches the core at a time that is
+not defined in core cycles, so a write made while a pass runs or may start
+can apply to either pass. When a test needs
+to know which pass a write applies to, write ``MIN_GAP`` with ``CONTROL``
+bit 0 clear, or with every ``rxN_valid`` held low since ``STATE`` bit 9 was
+read low, because a window then cannot end.
+
+A core reset returns ``MIN_GAP`` to 0, also a value written in the few core
+cycles between the fall of ``core_rst_n`` and the reset of the core logic. A
+write that arrives while the core is in reset is not carried out, like any
+other core access (``STATUS`` bit 2), so the register reads 0 after the reset
+until it is written again. Accesses during the table fill that follows a core
+reset are carried out.
 
 Resets
 ------

@@ -167,16 +167,16 @@ lassign [layer_span $grade_signal_layers] signal_low signal_high
 lassign [layer_span $grade_clock_layers] clock_low clock_high
 verdict "signal layers" [expr {$signal_low >= 1 && $signal_high <= 7}] "$grade_signal_layers within M1-M7"
 verdict "clock layers" [expr {$clock_low == 5 && $clock_high == 7}] "$grade_clock_layers"
+# Read signal wires from the DEF's NETS section, since a routed layout's wires are not open to Tcl shape by shape
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[string range [[$shape getTechLayer] getName] 1 end] > 7} { incr high_wires }
-    }
+set channel [open $layout]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {[regexp {^END NETS} $line]} { set in_nets 0 }
+    if {$in_nets} { incr high_wires [regexp -all {(?:ROUTED|NEW) M(?:8|9) } $line] }
 }
+close $channel
 verdict "no signal wire above M7" [expr {$high_wires == 0}] "$high_wires shapes"
 
 # Check the scan swap

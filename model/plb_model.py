@@ -392,9 +392,14 @@ def hottest_coldest(pool_load):
     return hot, cold
 
 
-def pick_bucket(pool_load, bucket_load, owner, live=()):
+def pick_bucket(pool_load, bucket_load, owner, live=(), min_gap=0):
     hot, cold = hottest_coldest(pool_load)
     limit = pool_load[hot] - pool_load[cold]
+
+    # move nothing below the minimum gap
+    if limit < min_gap:
+        return None
+
     live = set(live)
     choice = None
     for bucket in range(len(bucket_load)):
@@ -409,6 +414,36 @@ def pick_bucket(pool_load, bucket_load, owner, live=()):
         if choice is None or bucket_load[bucket] > bucket_load[choice]:
             choice = bucket
     return choice
+
+
+class Rebalance:
+    """Core registers CONTROL bit 0 and MIN_GAP, and the moves they allow.
+
+    Both calls return a move as (bucket, old, new), ready for
+    Ownership.install(), or None when nothing moves.
+    """
+
+    def __init__(self, pools=POOLS, enable=True, min_gap=0):
+        self.pools = pools
+        self.enable = enable
+        self.min_gap = min_gap & 0xFFFF
+
+    def own_move(self, pool_load, bucket_load, owner, live=()):
+        if not self.enable:
+            return None
+        bucket = pick_bucket(pool_load, bucket_load, owner, live, self.min_gap)
+        if bucket is None:
+            return None
+        hot, cold = hottest_coldest(pool_load)
+        return bucket, hot, cold
+
+    def commanded_move(self, bucket, pool, owner):
+        # a ring move reads neither CONTROL bit 0 nor MIN_GAP
+        if not 0 <= pool < self.pools:
+            raise ModelError(f"move to pool {pool} refused")
+        if owner[bucket] == pool:
+            return None
+        return bucket, owner[bucket], pool
 
 
 # Head-of-line throughput

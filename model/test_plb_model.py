@@ -168,6 +168,62 @@ class CandidateTest(unittest.TestCase):
         self.assertIsNone(model.pick_bucket([128] * 32, [1] * 4096, owner))
 
 
+class MinimumGapTest(unittest.TestCase):
+
+    def loads(self):
+        pool_load = [400] * 32
+        pool_load[3] = 900
+        pool_load[20] = 100
+        bucket_load = [0] * 4096
+        bucket_load[35] = 600
+        owner = [bucket % 32 for bucket in range(4096)]
+        return pool_load, bucket_load, owner
+
+    def test_reset_value_keeps_choice(self):
+        pool_load, bucket_load, owner = self.loads()
+        self.assertEqual(model.Rebalance().own_move(pool_load, bucket_load, owner), (35, 3, 20))
+        self.assertEqual(model.pick_bucket(pool_load, bucket_load, owner, min_gap=0), 35)
+
+    def test_pass_below_gap_moves_nothing(self):
+        pool_load, bucket_load, owner = self.loads()
+        engine = model.Rebalance(min_gap=801)
+        self.assertIsNone(engine.own_move(pool_load, bucket_load, owner))
+        engine.min_gap = 0xFFFF
+        self.assertIsNone(engine.own_move(pool_load, bucket_load, owner))
+
+    def test_pass_at_gap_moves(self):
+        pool_load, bucket_load, owner = self.loads()
+        engine = model.Rebalance(min_gap=800)
+        self.assertEqual(engine.own_move(pool_load, bucket_load, owner), (35, 3, 20))
+
+    def test_small_gaps_alike(self):
+        pool_load, bucket_load, owner = self.loads()
+        bucket_load[35] = 1
+        for difference in range(4):
+            pool_load = [100] * 32
+            pool_load[3] += difference
+            picks = [model.pick_bucket(pool_load, bucket_load, owner, min_gap=min_gap) for min_gap in (0, 1, 2)]
+            self.assertEqual(picks, [35 if difference >= 2 else None] * 3)
+        self.assertIsNone(model.pick_bucket(pool_load, bucket_load, owner, min_gap=4))
+
+    def test_commanded_move_ignores_gap(self):
+        pool_load, bucket_load, owner = self.loads()
+        engine = model.Rebalance(min_gap=0xFFFF)
+        self.assertIsNone(engine.own_move(pool_load, bucket_load, owner))
+        self.assertEqual(engine.commanded_move(35, 20, owner), (35, 3, 20))
+        engine.enable = False
+        self.assertEqual(engine.commanded_move(99, 7, owner), (99, 3, 7))
+        self.assertIsNone(engine.commanded_move(99, 3, owner))
+        with self.assertRaises(model.ModelError):
+            engine.commanded_move(99, 32, owner)
+
+    def test_move_installs(self):
+        pool_load, bucket_load, owner = self.loads()
+        table = model.Ownership(32)
+        table.install(0, *model.Rebalance(min_gap=800).own_move(pool_load, bucket_load, owner))
+        self.assertEqual(table.entries[0].new, 20)
+
+
 class ThroughputTest(unittest.TestCase):
 
     def test_figures(self):

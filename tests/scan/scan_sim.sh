@@ -3,15 +3,15 @@
 #
 # usage: scan_sim.sh WORK_DIR NETLIST
 # SIMULATE_SCAN is the simulator command from tools/tools.mk; it takes the file list last.
-# Chain lengths come from the stitching record of the placement stage, not from the
-# netlist, so a netlist whose chains differ from the stitching fails.
+# Chain lengths come from the stitching record of the placement stage (or STITCH_LOG), not
+# from the netlist, so a netlist whose chains differ from the stitching fails.
 
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:?usage: scan_sim.sh WORK_DIR NETLIST}
 netlist=${2:?usage: scan_sim.sh WORK_DIR NETLIST}
-stitch_log=$repo/build/flow/logs/4_place.log
+stitch_log=${STITCH_LOG:-$repo/build/flow/logs/4_place.log}
 libraries=$repo/build/grade/liberty_ss.txt
 time_limit=150
 
