@@ -31,6 +31,11 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# Faults of the testbench
+[[fault]]
+patch = "tests/faults/credit_unregistered.patch"
+fails = "bench"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -128,7 +128,11 @@ module plb_tb;
 
   // Credit model
   int     credits [8];
+  longint credit_counted [8][$];
   longint zero_credit_cycles [8];
+  int     probe_responder;
+  longint probe_credits [$];
+  int     probe_transfers;
   int     responder_sent [8];
   int     watch_responder;
   int     watch_pools [$];
@@ -326,6 +330,7 @@ module plb_tb;
     command_pool.delete();
     for (int r = 0; r < RESPONDERS; r++) begin
       credits[r] = CREDITS;
+      credit_counted[r].delete();
       responder_sent[r] = 0;
       responder_clear(r);
     end
@@ -557,6 +562,29 @@ module plb_tb;
     end
   endfunction
 
+  // A responder without credits must send exactly three cycles after each credit return
+  function automatic void check_probe_transfer(int r);
+    if (probe_credits.size() == 0 || probe_credits[0] + 3 != cycle) begin
+      fail($sformatf("responder %0d: transfer %0d cycles after the credit return of cycle %0d, expected 3", r,
+                     probe_credits.size() > 0 ? cycle - probe_credits[0] : -1,
+                     probe_credits.size() > 0 ? probe_credits[0] : -1));
+    end
+    if (probe_credits.size() > 0 && probe_credits[0] + 3 >= cycle) begin
+      void'(probe_credits.pop_front());
+    end
+    probe_transfers++;
+  endfunction
+
+  function automatic void check_probe_credit(int r);
+    if (probe_credits.size() > 0 && probe_credits[0] + 3 < cycle) begin
+      fail($sformatf("responder %0d: no transfer 3 cycles after the credit return of cycle %0d, with requests waiting",
+                     r, probe_credits.pop_front()));
+    end
+    if (rsp_credit[r]) begin
+      probe_credits.push_back(cycle);
+    end
+  endfunction
+
   function automatic void observe_responders();
     int pool;
     for (int r = 0; r < RESPONDERS; r++) begin
@@ -570,6 +598,9 @@ module plb_tb;
         end
         credits[r]--;
         responder_sent[r]++;
+        if (r == probe_responder) begin
+          check_probe_transfer(r);
+        end
         if (r == watch_responder && !rsp_marker[r]) begin
           watch_pools.push_back(pool);
         end
@@ -586,10 +617,20 @@ module plb_tb;
       end
     end
     for (int r = 0; r < RESPONDERS; r++) begin
+      // Count each return two cycles after the block samples it, as the block does
+      while (credit_counted[r].size() > 0 && credit_counted[r][0] <= cycle) begin
+        void'(credit_counted[r].pop_front());
+        if (credits[r] < CREDITS) begin
+          credits[r]++;
+        end
+      end
+
       // Returns in the first cycles of a reset may still count inside the block
-      if (rsp_credit[r] && ((core_rst_n && core_high_samples > 4) || (!core_rst_n && core_low_samples <= 4))
-          && credits[r] < CREDITS) begin
-        credits[r]++;
+      if (rsp_credit[r] && ((core_rst_n && core_high_samples > 4) || (!core_rst_n && core_low_samples <= 4))) begin
+        credit_counted[r].push_back(cycle + 2);
+      end
+      if (r == probe_responder) begin
+        check_probe_credit(r);
       end
       if (credits[r] == 0) begin
         zero_credit_cycles[r]++;
@@ -1246,6 +1287,7 @@ module plb_tb;
     longint start;
     longint count;
     real rate;
+    real required;
     $display("test workload: uniform keys, every lane valid in every cycle, prompt credits");
     set_credit_delays(1, 3);
     for (int n = 0; n < LANES; n++) begin
@@ -1258,8 +1300,14 @@ module plb_tb;
     rate = real'(count) / 20000.0;
     $display("test workload: %0d requests taken in 20000 cycles, %0d migrations by the engine", count, markers_seen);
     $display("FIGURE requests_per_cycle %0.2f", rate);
-    if (pools >= 32 && rate < 3.6) begin
-      fail($sformatf("workload carries %0.2f requests per cycle at %0d pools, below 3.6", rate, pools));
+    if (model_rate(pools) == 0.0) begin
+      fail($sformatf("workload: the reference model gives no figure at %0d pools", pools));
+    end else begin
+      required = required_rate(pools);
+      $display("test workload: required %0.2f requests per cycle at %0d pools", required, pools);
+      if (rate < required) begin
+        fail($sformatf("workload carries %0.2f requests per cycle at %0d pools, below %0.2f", rate, pools, required));
+      end
     end
   endtask
 
@@ -2497,6 +2545,48 @@ module plb_tb;
     drain(3000, "responder fairness");
   endtask
 
+  // Credits come back one or two at a time to a responder whose pools hold requests
+  task automatic credit_timing();
+    int r;
+    int buckets [$];
+    int returned;
+    int step;
+    r = $urandom_range(RESPONDERS - 1);
+    $display("test stalls: credit returns to responder %0d without credits", r);
+    for (int i = 0; i < 8; i++) begin
+      buckets.push_back(bucket_on_responder(r));
+    end
+    @(negedge core_clk);
+    credit_hold[r] = 1'b1;
+    credit_release[r] = 0;
+    lane_buckets(0, 100, buckets);
+    lane_buckets(1, 100, buckets);
+    core_wait(200);
+    if (credits[r] != 0) begin
+      fail($sformatf("credit timing: responder %0d holds %0d credits after its burst", r, credits[r]));
+    end
+
+    @(negedge core_clk);
+    probe_credits.delete();
+    probe_transfers = 0;
+    probe_responder = r;
+    returned = 0;
+    for (int i = 0; i < 12; i++) begin
+      step = (i % 4 == 3) ? 2 : 1;
+      credit_release[r] += step;
+      returned += step;
+      core_wait($urandom_range(12, 5));
+    end
+    core_wait(8);
+    probe_responder = -1;
+    $display("test stalls: %0d credit returns, %0d transfers", returned, probe_transfers);
+    if (probe_transfers != returned || probe_credits.size() != 0) begin
+      fail($sformatf("credit timing: %0d transfers on %0d returned credits", probe_transfers, returned));
+    end
+    lanes_off();
+    drain(3000, "credit timing");
+  endtask
+
   task automatic test_stalls();
     int r;
     int pool;
@@ -2540,6 +2630,7 @@ module plb_tb;
       end
     end
     drain(3000, "responder without credits");
+    credit_timing();
 
     $display("test stalls: credit returns beyond 16 are ignored");
     r = $urandom_range(RESPONDERS - 1);
@@ -2667,6 +2758,8 @@ module plb_tb;
     marker_delay_max = 8;
     watchdog_cycles = 200000;
     watch_responder = -1;
+    probe_responder = -1;
+    probe_transfers = 0;
     for (int n = 0; n < LANES; n++) begin
       lane_rate[n] = 0;
       lane_shuffle[n] = 1'b0;

@@ -18,6 +18,10 @@ package plb_tb_pkg;
   localparam int LONG_WINDOW = 200;
   localparam int ENGINE_LIMIT = 30000;
 
+  // Throughput requirement, stated at 32 pools
+  localparam real REQUIRED_RATE = 3.6;
+  localparam int REQUIRED_POOLS = 32;
+
   localparam logic [5:0] NODE = 6'h05;
 
   // Ring registers
@@ -59,6 +63,25 @@ package plb_tb_pkg;
       end
     end
     return ~crc;
+  endfunction
+
+  // Reference model throughput, 0 where the model gives no figure
+  function automatic real model_rate(int pools);
+    case (pools)
+      12: return 3.51;
+      16: return 3.63;
+      24: return 3.75;
+      32: return 3.81;
+      40: return 3.85;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  // Scale the requirement with the model figures, to the hundredth
+  function automatic real required_rate(int pools);
+    real scaled;
+    scaled = REQUIRED_RATE * model_rate(pools) / model_rate(REQUIRED_POOLS);
+    return real'($rtoi(scaled * 100.0 + 0.5)) / 100.0;
   endfunction
 
   function automatic int bucket_of(logic [47:0] key);
