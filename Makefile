@@ -385,6 +385,20 @@ eco-views-equal-fault: views
 	fi
 	grep 'eco: FAIL' $(ECO_VIEWS_FAULT)/check.log
 
+# Synthesized netlist and routed layout of 1.0 equal to those of its release run (runs/release-1.0.sha256)
+.PHONY: release-1.0-equal release-1.0-equal-fault
+release-1.0-equal: finish
+	sha256sum --check runs/release-1.0.sha256
+
+# Show the comparison failing on a netlist with one cell renamed
+release-1.0-equal-fault: finish
+	mkdir -p build/release-fault/build/synth build/release-fault/build/flow
+	sed '0,/ _[0-9]*_ (/s// _renamed_ (/' $(SYNTH_DIR)/plb.v > build/release-fault/build/synth/plb.v
+	cp $(FLOW_DIR)/final.def build/release-fault/build/flow/final.def
+	if (cd build/release-fault && sha256sum --check --quiet $(CURDIR)/runs/release-1.0.sha256); then \
+	    echo "release-1.0-equal-fault: the comparison passed a changed netlist"; exit 1; \
+	fi
+
 # ECO in CI: patched testbench, layout through detailed routing, gate and equivalence
 eco-ci: eco-bench eco-finish
 	$(ECO_MAKE) gate equivalence
@@ -420,7 +434,8 @@ SIGNOFF_SUMMARY := build/signoff/summary.txt
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
-	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence eco-checks 2>&1 \
+	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence eco-checks \
+	    release-1.0-equal release-1.0-equal-fault 2>&1 \
 	    | tee build/signoff/own_checks.log
 	signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
 	signoff run signoff/plb_eco.toml $(1) -j 4 --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \

@@ -3,7 +3,9 @@ Twinspot-PLB design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets. A
-second review of the plan added cases S1 to S5. Each row gives the failing
+second review of the plan added cases S1 to S5. The change of release 1.1,
+the ``MIN_GAP`` register, was reviewed from the interface and the change
+alone, before its patch was written, and added cases G1 to G8. Each row gives the failing
 case, its severity, the fix that the plan now carries, and the test or run
 that covers it. Testbench runs are named by their plusargs (tb/README.rst).
 Murphi models are in model/protocol.
@@ -148,3 +150,63 @@ Murphi models are in model/protocol.
      - The core acknowledges within three cycles, also in reset, and the ring
        reset's minimum length covers the round trip.
      - Run ``test=ring_reset`` (reset in each cycle of a transfer).
+   * - G1
+     - A test cannot tell whether the gap of a pass was 9 or 10 with traffic
+       spread over pools, because the sampling phase is not specified, and a
+       pass that ``MIN_GAP`` stops looks like one in which no bucket
+       qualified.
+     - medium
+     - The interface states that with every sample of a window on one pool
+       the gap equals the window's sample count exactly, which gives a test
+       a known gap. No status register was added, to keep the ECO small.
+     - Run ``test=min_gap`` (one pool, gap known).
+   * - G2
+     - A write made while ``STATE`` bit 9 reads low can still land in a pass
+       that starts a few cycles later under traffic.
+     - medium
+     - The interface names the two cases in which the pass is known: engine
+       off (``CONTROL`` bit 0 clear), or lanes idle since bit 9 read low.
+     - Run ``test=min_gap``.
+   * - G3
+     - ``MIN_GAP`` = 0xFFFF with every request on one key and
+       ``WINDOW`` = 65,535 does not move, although the text said it would.
+     - medium
+     - The text now asks for at least two buckets of the pool.
+     - Interface text, section Minimum load gap.
+   * - G4
+     - "``MIGRATIONS`` does not change" is false while a commanded move
+       leaves ``RELEASE`` during a stopped pass.
+     - low
+     - The text says the pass starts no migration.
+     - Run ``test=min_gap`` (commanded move at 0xFFFF).
+   * - G5
+     - A ``WINDOW`` write during a window lets the gap exceed ``WINDOW``, so
+       ``MIN_GAP`` above ``WINDOW`` need not stop every move.
+     - low
+     - The bar is stated against the window's samples, and that no lane is
+       sampled while a pass runs.
+     - Interface text, section Minimum load gap.
+   * - G6
+     - A write carried out in the very cycle of the compare had no defined
+       pass, and the start of a pass was not tied to a register.
+     - low
+     - The pass starts when ``STATE`` bit 9 rises, reads ``MIN_GAP`` once,
+       ``POOLS`` + 4,101 cycles later, and a write in that cycle applies from
+       the next pass. An RTL assertion checks that a move never starts with
+       the threshold below the gap read.
+     - RTL assertion ``install_meets_gap``; reference model tests.
+   * - G7
+     - A write carried out in the cycles between the fall of ``core_rst_n``
+       and the reset of the core logic is lost without ``STATUS`` bit 2, and
+       writes during the table fill were not covered.
+     - low
+     - The text says that such a write is lost and that accesses during the
+       fill are carried out.
+     - Run ``test=min_gap`` (reset returns 0).
+   * - G8
+     - The text gave a wrong reason for the reset value, and ``MIN_GAP``
+       values 1 and 2 stop nothing because a move needs a gap of 2 or more.
+     - low
+     - Both facts are stated, so that a test does not expect 2 to stop a
+       gap of 1.
+     - Reference model test of gaps 0, 1 and 2.

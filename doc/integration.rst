@@ -184,6 +184,31 @@ For static IR drop analysis the SRAMs are taken at 3 mW per 256x128, 2 mW per
 256x64 and 1.5 mW per 128x64. The block's share of the IR-drop limit is 3% of
 each rail.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one core register, ``MIN_GAP`` at address 0x09 (the
+interface, sections Core registers and Minimum load gap), as an ECO on the
+routed layout of release 1.0. Its reset value keeps the behaviour of 1.0, so
+firmware that never writes it sees release 1.0. Nothing else at the ports
+changes. What you must change for 1.1:
+
+* Firmware and the register description of the ring: address 0x09 reads and
+  writes ``MIN_GAP`` (in 1.0 it reads as zero and ignores writes).
+* The views that carry the netlist or its timing: ``plb.gds``, ``plb.def``,
+  ``plb.v``, the SPEF files, the timing models and the standalone SDC, which
+  ``make views`` writes for the ECO into ``build/eco/build/views``.
+
+What you must not change: ``plb.lef`` and ``plb_pins.csv`` of release 1.1 are
+byte for byte those of 1.0, which ``make eco-views-equal`` checks (and
+``make eco-views-equal-fault`` shows failing on an abstract with one pin moved
+by a track), so the floorplan, the pin placement and the routing of the top
+stay as they are. The port list, the clocks, the modes and the budgets of the
+standalone constraints are also unchanged.
+
+The views of 1.1 pass the same checks as those of 1.0, with the same open
+item on the ring outputs' model arcs (see Timing models).
+
 Hand-off views
 --------------
 

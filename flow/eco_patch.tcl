@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 # Note the cells of the released layout
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] \
+        [$inst getLocation] [$inst getOrient]]
 }
 puts "flow: [dict size $start_cells] cells in the released layout"
 
@@ -45,11 +46,6 @@ dict for {name cell} $start_cells {
     if {![dict exists $present $name] && ![string match FILLER* [lindex $cell 0]]} { lappend removed $name }
 }
 puts "flow: eco [llength $added] cells added, [llength $removed] removed, [llength $resized] resized"
-set channel [open $reports/eco_cells.txt w]
-foreach inst $added { puts $channel "added [$inst getName] [[$inst getMaster] getName]" }
-foreach name [lsort $removed] { puts $channel "removed $name [lindex [dict get $start_cells $name] 0]" }
-foreach inst $resized { puts $channel "resized [$inst getName] [[$inst getMaster] getName]" }
-close $channel
 
 # Check that new flops hang on leaves of the tree
 set new_flops 0
@@ -74,14 +70,31 @@ estimate_parasitics -placement
 free_test_inputs
 repair_design_rules $repair_slew_margin $repair_cap_margin
 hold_test_inputs
+# Put back released cells that the repair moved
+# The repair moves a driver towards its loads even when it may not size it, and the released placement must stay.
+set restored 0
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 0 }
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    $inst setDoNotTouch 0
+    lassign [dict get $start_cells $name] master status location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
 }
+puts "flow: $restored released cells put back in place after the repair"
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { lappend added $inst }
 }
 puts "flow: [llength $added] cells added after repair"
+set channel [open $reports/eco_cells.txt w]
+foreach inst $added { puts $channel "added [$inst getName] [[$inst getMaster] getName]" }
+foreach name [lsort $removed] { puts $channel "removed $name [lindex [dict get $start_cells $name] 0]" }
+foreach inst $resized { puts $channel "resized [$inst getName] [[$inst getMaster] getName]" }
+close $channel
 
 # Place the new and resized cells only
 # Every other cell is locked for the legalizer and keeps its status afterwards.
