@@ -347,9 +347,10 @@ Where requests meet
      - Held pending (``MOVE_STATUS.pending``) until that migration is over,
        then carried out from the bucket's owner at that time.
    * - A ring move while a rebalance pass runs
-     - Held pending (``MOVE_STATUS.pending``) until the pass ends, when
-       ``STATE`` bit 9 falls, about ``POOLS`` + 4,230 core cycles after the
-       pass started. The engine's own move of that pass, if any, goes first.
+     - Held pending (``MOVE_STATUS.pending``) at least until the pass ends,
+       when ``STATE`` bit 9 falls, about ``POOLS`` + 4,230 core cycles after
+       the pass started. The engine's own move of that pass, if any, goes
+       first, and the commanded move then starts as any migration does.
    * - A ring move to a pool of ``POOLS`` or more
      - Refused, ``MOVE_STATUS.refused`` is set, nothing moves.
    * - A ring move while another is pending
