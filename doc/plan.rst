@@ -360,6 +360,12 @@ reason: ten of the fifty worst setup paths at SS ran from a credit port
 through hold buffers into the count's adder (runs/hold-classes.rst). The
 outline stays as fixed at the first freeze.
 
+Release 1.1 adds the core register ``MIN_GAP`` (interface, section Minimum
+load gap) without touching the frozen RTL. The change is a patch,
+``eco/min_gap.patch``, that make applies to a copy of the sources, and it
+reaches the layout as an ECO on the routed database of release 1.0
+(runs/eco-min-gap.rst). The outline, the pins and the placement of 1.0 stay.
+
 Floorplan
 ---------
 

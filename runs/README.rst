@@ -341,9 +341,44 @@ give hold at FF.
      - 0
      - 13,172
      - `signoff-full <signoff-full.rst>`_
+   * - ``eco-1``
+     - 40
+     - ECO, routed (gap compared with the subtraction)
+     - 88,197
+     - -136.8
+     - -1,997.3
+     - 16.9
+     - \-
+     - 0
+     - \-
+     - `eco-min-gap <eco-min-gap.rst>`_
+   * - ``eco-2``
+     - 40
+     - ECO to GDS (gap compared at the end of the scan)
+     - 88,180
+     - 23.0
+     - 0.0
+     - 15.1
+     - \-
+     - 0
+     - 13,186
+     - `eco-min-gap <eco-min-gap.rst>`_
+   * - ``eco-3``
+     - 40
+     - ECO to GDS, release 1.1
+     - 88,191
+     - 23.4
+     - 0.0
+     - 18.1
+     - \-
+     - 0
+     - 13,187
+     - `eco-min-gap <eco-min-gap.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
 violations at the end of its run. The rows of ``signoff-3`` and ``signoff-4``
-were read again from their logs for this column. Rows ``chain-leaf`` and
-``credit-reg`` give the flow's own final timing.
+were read again from their logs for this column. Rows ``chain-leaf``,
+``credit-reg`` and ``eco-1`` to ``eco-3`` give the flow's own final timing
+(``eco-1`` before fill). The ECO routes incrementally, without a global
+overflow count.

@@ -86,7 +86,12 @@ whatever its fanout. The stage now repairs slew, load and fanout with every
 1.0 cell marked untouchable (11 buffers added), and moves each new flop to the
 nearest leaf of its clock with room (5 moved).
 
-``eco-3`` is the release layout of the ECO.
+``eco-3`` is the release layout of the ECO. Its first try failed the frozen
+placement check of the sign-off command on three cells of 1.0
+(``_076460_``, ``_077743_`` and ``rebuffer11877``), which the repair had
+moved by 0.27 to 0.43 um towards their new loads although they were marked
+untouchable. The stage now puts every cell of 1.0 back in its place before
+it places the new ones.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +124,7 @@ nearest leaf of its clock with room (5 moved).
      - 141
      - 18
      - 0
-     - +23.6
+     - +23.4
      - 18.1
      - 8.3
      - none
@@ -150,7 +155,7 @@ Results
      - 13,187.2
    * - Setup at SS, flow (ps)
      - +48.9
-     - +23.6
+     - +23.4
    * - Hold at SS and FF, flow (ps)
      - +15.2, +8.3
      - +18.1, +8.3

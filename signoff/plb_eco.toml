@@ -70,6 +70,24 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# Mutants of the patch, on the patched copy of the RTL
+# The mutant draw of the command falls on no line of the patch, so these four stand for it.
+[[fault]]
+patch = "tests/faults/min_gap_strict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_unread.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_ignored.patch"
+fails = "bench"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
