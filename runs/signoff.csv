@@ -14,3 +14,18 @@ plb,setup_slack_ns,0.059492
 plb,synth_cells,74627
 plb,timed_endpoints,70370
 plb,wire_length_um,710338
+plb_eco,bench_latency_cycles,6
+plb_eco,bench_requests_per_cycle,3.85
+plb_eco,cell_area_um2,13187.2
+plb_eco,core_area_um2,50419.3
+plb_eco,die_area_um2,52390
+plb_eco,excepted_endpoints,184
+plb_eco,exceptions,10
+plb_eco,hold_slack_ns,0.007864
+plb_eco,max_delays_ns,0.9
+plb_eco,period_ns,0.909
+plb_eco,power_mw,155.703
+plb_eco,setup_slack_ns,0.034321
+plb_eco,synth_cells,74718
+plb_eco,timed_endpoints,70434
+plb_eco,wire_length_um,712714
