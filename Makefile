@@ -153,7 +153,7 @@ gate-fault: gate
 	$(call gate_damage,open,routed nets)
 	$(call gate_damage,short,router violations)
 
-flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault views views-fault pins-fault keepout-fault
+flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault block-views views-fault pins-fault keepout-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
 # The simulator and the equivalence checker refuse paths through a symbolic link, and build/ may be one.
@@ -203,12 +203,15 @@ equivalence-fault: equivalence
 # Hand-off views of the routed block, each mode and corner in a session of its own
 # The later scripts read the netlist and the parasitics that the functional sessions of views.tcl write, and the
 # checks read the figures of views_sdc.tcl, so each script runs for every mode and corner before the next starts.
-.PHONY: views views-fault
+.PHONY: views block-views views-fault
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views-work
 VIEWS_SESSIONS := func_ss func_ff shift_ss shift_ff
 VIEWS_ENV = VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=$(THREADS)
-views: finish pins
+# make views writes the views of 1.0 and, outside the ECO's copy, those of the ECO into build/eco/build/views.
+views: block-views $(if $(ECO_TREE),,eco-views)
+
+block-views: finish pins
 	rm -f $(VIEWS_DIR)/README
 	mkdir -p $(VIEWS_WORK)/logs
 	for script in views views_sdc views_sdc_check views_arcs; do \
@@ -224,7 +227,7 @@ views: finish pins
 # Show the view checks failing on a slow model without the pin ring_in_valid, on the closed abstract, on a slow
 # shift model with chain 7 on core_clk, on standalone constraints without the late cell derate, and on a slow model
 # 2% slower in every table
-views-fault: views
+views-fault: block-views
 	rm -rf $(VIEWS_WORK)/fault && mkdir -p $(VIEWS_WORK)/fault
 	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(VIEWS_WORK)/fault/
 	rm $(VIEWS_WORK)/fault/plb_ss.lib
@@ -290,7 +293,7 @@ pins-fault: finish
 
 # Show the view check failing on an abstract whose keep-out opening is one site wider to the west
 KEEPOUT_FAULT_DIR := $(FLOW_DIR)/keepout_fault
-keepout-fault: views
+keepout-fault: block-views
 	rm -rf $(KEEPOUT_FAULT_DIR) && mkdir -p $(KEEPOUT_FAULT_DIR)
 	ln -s $(abspath $(wildcard $(VIEWS_DIR)/plb*)) $(KEEPOUT_FAULT_DIR)/
 	rm $(KEEPOUT_FAULT_DIR)/plb.lef
@@ -313,7 +316,7 @@ ECO_ROOT := build/eco/src
 ECO_BUILD := build/eco/build
 ECO_LINKS := Makefile constraints doc eco flow grade macros model runs scripts sim signoff tests tools
 ECO_STAGE = cd $(ECO_ROOT) && python3 scripts/stage.py
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -o finish -o place -o grade
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -o finish -o place -o grade ECO_TREE=1
 ECO_LOGS := $(ECO_BUILD)/flow/logs
 
 # Copy and patch the sources
@@ -358,16 +361,21 @@ eco-finish: eco-layout
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o eco -o grade finish
 
 # Own checks on the ECO's layout and the patched RTL
-eco-checks: eco-finish views
+eco-checks: eco-finish block-views
 	$(ECO_MAKE) gate check-clock clock-layers slvt pins views xcheck equivalence
 	CHECK_DEF=$(ECO_BUILD)/flow/final.def $(OPENROAD) flow/check_floorplan.tcl
 	STITCH_LOG=build/flow/logs/eco_scan.log $(ECO_MAKE) scan-sim
-	$(MAKE) --no-print-directory -o views eco-views-equal eco-views-equal-fault
+	$(MAKE) --no-print-directory -o block-views eco-views-equal eco-views-equal-fault
+
+# Hand-off views of the ECO
+.PHONY: eco-views
+eco-views: eco-finish
+	$(ECO_MAKE) views
 
 # Abstract and pin order of the ECO equal to those of 1.0
 ECO_VIEWS ?= $(ECO_BUILD)/views
 ECO_EQUAL_VIEWS := plb.lef plb_pins.csv
-eco-views-equal: views
+eco-views-equal: block-views
 	for view in $(ECO_EQUAL_VIEWS); do \
 	    if cmp $(VIEWS_DIR)/$$view $(ECO_VIEWS)/$$view; then echo "eco: $$view equal to release 1.0"; \
 	    else echo "eco: FAIL  $$view differs from release 1.0"; exit 1; fi; \
@@ -375,12 +383,12 @@ eco-views-equal: views
 
 # Show the comparison failing on an abstract with the pin rx0_desc[3] moved by one track
 ECO_VIEWS_FAULT := $(ECO_BUILD)/views-fault
-eco-views-equal-fault: views
+eco-views-equal-fault: block-views
 	rm -rf $(ECO_VIEWS_FAULT) && mkdir -p $(ECO_VIEWS_FAULT)
 	cp $(ECO_BUILD)/views/plb_pins.csv $(ECO_VIEWS_FAULT)/
 	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && /RECT/ && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
 	    $(ECO_BUILD)/views/plb.lef > $(ECO_VIEWS_FAULT)/plb.lef
-	if $(MAKE) --no-print-directory -o views eco-views-equal ECO_VIEWS=$(ECO_VIEWS_FAULT) > $(ECO_VIEWS_FAULT)/check.log 2>&1; then \
+	if $(MAKE) --no-print-directory -o block-views eco-views-equal ECO_VIEWS=$(ECO_VIEWS_FAULT) > $(ECO_VIEWS_FAULT)/check.log 2>&1; then \
 	    echo "eco-views-equal-fault: the comparison passed an abstract with rx0_desc[3] moved"; exit 1; \
 	fi
 	grep 'eco: FAIL' $(ECO_VIEWS_FAULT)/check.log
