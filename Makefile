@@ -454,7 +454,7 @@ define signoff_run
 	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
 	  done; } > $(SIGNOFF_SUMMARY); \
-	tail -1 build/signoff/full.log build/signoff/eco.log; \
+	tail -q -n 1 build/signoff/full.log build/signoff/eco.log; \
 	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; \
 	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
 endef

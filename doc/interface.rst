@@ -532,7 +532,7 @@ Minimum load gap
 Sampled loads of evenly loaded pools still differ by a few counts, so without
 a bar the engine moves a bucket in nearly every window. ``MIN_GAP`` sets that
 bar. A pass compares load(H) - load(C) with ``MIN_GAP`` once it has scanned
-the buckets of ``H``. If the difference is less than ``MIN_GAP``, the pass starts
+all 4,096 buckets. If the difference is less than ``MIN_GAP``, the pass starts
 no migration, and the load counters are cleared for the next window as after
 any pass. Otherwise the bucket is chosen exactly as described under
 Migration. Migrations that are already under way, and commanded moves, go on

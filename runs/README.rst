@@ -374,6 +374,39 @@ give hold at FF.
      - 0
      - 13,187
      - `eco-min-gap <eco-min-gap.rst>`_
+   * - ``eco-record``
+     - 40
+     - ECO sign-off with --record (1.0 testbench)
+     - 88,191
+     - 34.3
+     - 0.0
+     - 16.9
+     - \-
+     - 0
+     - 13,187
+     - `eco-min-gap <eco-min-gap.rst>`_
+   * - ``signoff-8``
+     - 40
+     - full sign-off, release 1.1 (1.0 row)
+     - 88,068
+     - 59.5
+     - 0.0
+     - 19.1
+     - 1
+     - 0
+     - 13,172
+     - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-8``
+     - 40
+     - full sign-off, release 1.1 (ECO row)
+     - 88,191
+     - 34.3
+     - 0.0
+     - 16.9
+     - \-
+     - 0
+     - 13,187
+     - `signoff-full <signoff-full.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

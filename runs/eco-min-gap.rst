@@ -135,6 +135,63 @@ finishing stage), with the grade's derates.
 Results
 -------
 
+The sign-off figures are from run ``eco-record``, ``signoff run
+signoff/plb_eco.toml --record`` on the ``eco-3`` layout (commit ``f9b67aa``),
+and those of 1.0 from run ``signoff-5`` (README). That run read the 1.0
+testbench for the patched RTL, so its bench, coverage, mutant and gate
+simulation checks failed on the old check of address 0x09 in ``test=ring``.
+The patched testbench passes them (runs/signoff-full.rst, section Release
+1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.0
+     - ECO
+   * - Setup at SS, func (ps)
+     - +59.5
+     - +34.3
+   * - Hold at SS and FF (ps)
+     - +19.1, +8.0
+     - +16.9, +7.9
+   * - ``cells_added``, goal at most 150
+     - \-
+     - 141
+   * - ``cells_removed``, goal at most 30
+     - \-
+     - 18
+   * - ``cells_resized``, ``cells_moved``
+     - \-
+     - 0, 0
+   * - ``nets_rerouted``, goal at most 270
+     - \-
+     - 308 (missed)
+   * - Frozen ports, pins, pin order, outline, placement
+     - \-
+     - 6 of 6 items passed, the 18 removed cells listed under ``except``
+   * - Power on the workload (mW)
+     - 155.7
+     - 155.7
+   * - Static IR drop, VDD
+     - 1.92%
+     - 1.92%
+   * - Clock skew, the command's figure (ps)
+     - 21
+     - 21
+
+The 308 nets are 136 new nets, 145 nets of 1.0 whose pins changed, 13 nets
+of 1.0 that went with the removed cells, and 17 nets that the router rewired
+beside the change (counted by comparing the nets of the two DEF files). The
+derivation under Size counted about 60 nets of 1.0 with changed pins, but the
+patch's gates read 145, among them the inputs of the 18 removed gates, whose
+functions the patch changes. The parts that the stage chooses, the repair
+buffers (about 22 nets) and the flops moved to other clock leaves (about 10),
+are together smaller than the 38 nets over the goal, so no change of the stage
+can close it. The miss stays open in signoff/pending.
+
+The flow's own figures:
+
 .. list-table::
    :header-rows: 1
 

@@ -404,3 +404,71 @@ Report lines::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS plb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1: signoff-8
+----------------------
+
+Commit ``4242136`` is release 1.1, tagged ``v1.1``. ``make signoff`` ran
+from a clean checkout of it, with ``build/`` linked to an empty folder and an
+empty home folder. It rebuilt release 1.0 and the ECO, ran the own checks on
+both layouts and started the sign-off command on ``signoff/plb.toml`` and
+``signoff/plb_eco.toml`` side by side.
+
+The synthesized netlist and the routed DEF of 1.0 equal those of the 1.0
+release run (``release-1.0-equal``: both files OK), and the release run of
+1.0 passed again::
+
+    build/synth/plb.v: OK
+    build/flow/final.def: OK
+    PASS  faults       1 of 1 items passed, 139 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The faults check now runs the credit fault of the testbench, which the
+earlier runs did not have. The report excerpt is
+``runs/signoff-8/report.txt``, which differs from that of ``signoff-7`` only
+in that check, and the worst-path excerpts equal those of ``signoff-6``.
+
+Own checks of the ECO's layout (build/signoff/summary.txt; ``check: 0
+failed`` is the floorplan check on the ECO's final DEF)::
+
+    gate: 23 passed, 0 failed
+    check: 0 failed
+    check: all clocks pass
+    clock layers: pass  218 upper clock nets, 8917.3 um, 97.5 % on M5 to M7 (target 90 %)
+    slvt: pass  1680 of 88191 cells are SLVT, 1.9 % (limit 28 %)
+    pins: PASS  952 ports in the floorplan order on all four edges
+    views: all checks pass, manifest in build/views/README
+    xcheck: PASS, no control output unknown after reset
+    equivalence: PASS in 44 s: the final netlist is equivalent to the RTL
+    scan: PASS, every chain shifts its pattern through at its length
+    eco: plb.lef equal to release 1.0
+    eco: plb_pins.csv equal to release 1.0
+
+The ECO's sign-off process was killed by the machine's memory limit four
+minutes in, while a third sign-off run and other jobs of the same machine
+ran beside the two. It was run again alone on the same build, with
+``signoff run signoff/plb_eco.toml -j 8 --out build/signoff/eco``:
+
+Report lines (42 minutes, at most 16.7 GB in one process)::
+
+    PASS  bench        15 of 15 items passed, 311 s
+    PASS  coverage     3 of 3 items passed, 308 s
+    PASS  frozen       6 of 6 items passed, 387 s
+    PASS  slack        36 of 36 items passed, 706 s
+    PASS  gatesim      22 of 22 items passed, 1534 s
+    PASS  mutants      2 of 2 items passed, 1954 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 205 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN plb_eco (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+
+The open goal is ``nets_rerouted`` (308 against at most 270), listed in
+``signoff/pending`` with its cause (runs/eco-min-gap.rst). The excerpt is
+``runs/signoff-8/eco/report.txt``, with the worst setup path at SS and the
+worst hold path at FF beside it. Setup at SS is +34.3 ps and hold +16.9 ps at
+SS and +7.9 ps at FF, as in run ``eco-record``.
+
+``signoff run signoff/plb_eco.toml --release`` was started on a build of the
+same commit and was killed by the same memory limit. It was not run again,
+and it cannot pass while the ECO's goal on ``nets_rerouted`` is open.

@@ -7,13 +7,80 @@ and queues the request for one of eight responder pipelines. A rebalance
 engine moves hot buckets to cold pools one at a time, and a redirect table
 with park buffers keeps each initiator's requests in order while a bucket
 moves. The block `plb` is built flat on ASAP7 at 1.1 GHz at the SS corner
-under a long-life grade, with 40 pools and 20 SRAM macros.
+under a long-life grade, with 40 pools and 20 SRAM macros. Release 1.1 adds a
+register that sets the smallest load gap at which the engine moves a bucket,
+as an ECO on the routed layout of release 1.0.
 
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
 routed layout of run `signoff-5` (runs/README.rst), which is the layout of
-release 1.0, with the supply grid left out.
+release 1.0, with the supply grid left out. The ECO of release 1.1 adds 141
+cells and removes 18 among 88,000 and keeps every other cell in its place, so
+its layout looks the same at this scale.
+
+## Release 1.1
+
+Release 1.1 is commit `4242136`, tagged `v1.1`. It adds the core
+register `MIN_GAP` at address 0x09 (doc/interface.rst, section Minimum load
+gap): the engine's own pass moves a bucket only when load(H) - load(C) is at
+least `MIN_GAP`. Its reset value 0 keeps the behaviour of 1.0, and commanded
+moves ignore it. Under the sustained workload the engine of 1.0 moves a
+bucket in nearly every pass (2 migrations in the 20,000 cycles of
+`test=workload`).
+
+The RTL and scripts of 1.0 are unchanged. The RTL and testbench change is
+`eco/min_gap.patch`, which make applies to a copy in `build/eco/src`. The ECO
+stage (`flow/eco_patch.tcl`) takes the patched netlist, with the scan chains
+of the 1.0 layout, into the routed database of 1.0, repairs the changed nets
+with every 1.0 cell held, places only the new cells, hangs the 16 new flops
+on leaves of the existing clock tree, routes the changed nets and finishes
+with the finishing stage of 1.0 (runs/eco-min-gap.rst). It has its own
+sign-off configuration, `signoff/plb_eco.toml`, with the same locked limits,
+a frozen table that holds the ports, pins, pin order, outline and placement
+of 1.0, and its own goals on the size of the change.
+
+`make signoff` from a clean checkout of `4242136` (run `signoff-8`, with
+`build/` linked to an empty folder and an empty home folder) rebuilt release
+1.0 unchanged: its synthesized netlist and routed DEF equal those of the 1.0
+release run (`runs/release-1.0.sha256`), and the sign-off command gave
+`SIGNOFF PASS plb: 30 passed` with the record check passing on all 17 figures
+of 1.0. Every own check passed on both layouts: scan shift through every
+chain, the four-state reset check, clock skew and insertion, clock layers,
+SLVT, floorplan, layout gate, pin order, views, and equivalence of each final
+netlist with its RTL. The ECO's sign-off, which ran side by side in that run,
+was ended by the machine's memory limit after 4 minutes, and was run again
+alone on the same build: `SIGNOFF OPEN plb_eco: 30 passed; open: goals`, with the record
+check passing on all 17 figures of the ECO (runs/signoff-full.rst, section
+Release 1.1). The one open item is the goal below.
+
+What stays open, with its reason:
+
+* The ECO reroutes 308 nets against the goal of 270 that was derived from the
+  patch before the layout run. The derivation undercounted the nets of 1.0
+  whose pins the patch changes (145 against about 60), and the part that the
+  stage can choose is smaller than the miss (signoff/pending, row
+  `plb_eco:goals:nets_rerouted`, and runs/eco-min-gap.rst). The sign-off
+  command therefore gives the ECO SIGNOFF OPEN, and release 1.1 is not signed
+  off.
+* The timing models of the ring outputs miss the 1% of the integration notes
+  in both releases, as below.
+* `MIN_GAP` has no status register that shows a pass stopped by the gap
+  (doc/design_review.rst, G1). Values 1 and 2 and the case of 0xFFFF at a
+  `WINDOW` of 65,535 are tested on the reference model only, and the
+  interface does not say to which pool the samples of a bucket count in the
+  window in which it moves.
+* `signoff run signoff/plb_eco.toml --release` was started on a build of the
+  release commit and was ended by the machine's memory limit. It was not run
+  again, and it cannot pass while the goal above is open.
+* After the release commit only the README, runs/, one sentence of the
+  interface (the pass compares once it has scanned all 4,096 buckets) and the
+  Makefile's printout of the two verdicts (`tail -q -n 1`) changed.
+
+Chip integration changes only the register description and the views that
+carry the netlist and its timing. The abstract and the pin order of 1.1 are
+byte for byte those of 1.0, which `make eco-views-equal` checks
+(doc/integration.rst, section Release 1.1).
 
 ## Release 1.0
 
@@ -54,36 +121,39 @@ What stays open, with its reason:
 
 ## Targets and results
 
-Figures come from run `signoff-5` unless the last column names another run.
-The own checks ran on the same layout as part of `make signoff-record`.
+Figures of release 1.0 come from run `signoff-5` and those of release 1.1
+from run `signoff-8`, unless the last column names another run. The own
+checks ran on the same layouts as part of those runs. ECO goals of release
+1.1: 141 cells added (at most 150), 18 removed (at most 30), 308 nets
+rerouted (at most 270, missed).
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | testbench `test=workload` |
-| Accept to responder output | at most 12 cycles | 6 | testbench `test=latency` |
-| Cells | about 85,000 (ceiling 170,000) | 74,627 synthesized at 40 pools, 88,068 placed | runs/size.rst |
-| Setup at SS, grade derates, OCV | at least 0 | +59.5 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +19.1 ps SS, +8.0 ps FF | sign-off `slack` |
-| Router and DRC violations | 0 | 0 and 0 | sign-off `routing`, `drc` |
-| Coverage, lines and branches | 90% each | 99.4%, 98.5% | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | sign-off `electrical` |
-| Clock transition | 75 ps | no pin over (34 ps at the register pins at TT, the command's figure) | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3% | 1.92% VDD, 1.34% VSS | sign-off `ir` |
-| Power on the workload | reported | 155.7 mW, 129.5 mW of it the SRAMs (estimate) | sign-off `power` |
-| Die area, outline fixed at RTL freeze | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | sign-off `goals` |
-| Utilization (core less keep-out) | 62% at the freeze | 60.4% routed (the command's own measure 58.9%) | flow report |
-| SLVT share of cells | at most 28% | 1.9% | `make slvt` |
-| Clock skew, own measure | 60 ps | 35.0 ps at SS, 26.6 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 300 ps at SS, 184 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 97.5% | `make clock-layers` |
-| Scan shift through every chain | all 8 chains | pass | `make scan-sim` |
-| No control output unknown after reset | none | pass | `make xcheck` |
-| Final netlist equal to the RTL | proved | proved | `make equivalence` |
-| Layout gate | no failed item | 23 of 23 | `make gate` |
-| Pin order against the floorplan | every port in order | 952 of 952 | `make pins` |
-| Hand-off views | every check | pass, model arcs of the ring outputs open | `make views` |
-| Protocol models | no error, under 5 minutes | pass (46 s, 140 s, 78 s) | `make model` and `make model-faults`, run on commit `44d829c` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
+| --- | --- | --- | --- | --- |
+| Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | 3.85 | testbench `test=workload` |
+| Accept to responder output | at most 12 cycles | 6 | 6 | testbench `test=latency` |
+| Cells | about 85,000 (ceiling 170,000) | 74,627 synthesized at 40 pools, 88,068 placed | 74,718 synthesized, 88,191 placed | runs/size.rst |
+| Setup at SS, grade derates, OCV | at least 0 | +59.5 ps | +34.3 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +19.1 ps SS, +8.0 ps FF | +16.9 ps SS, +7.9 ps FF | sign-off `slack` |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
+| Coverage, lines and branches | 90% each | 99.4%, 98.5% | 99.4%, 98.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20, and 4 of 4 planted in the patch | sign-off `mutants` |
+| Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | no pin over | sign-off `electrical` |
+| Clock transition | 75 ps | no pin over (34 ps at the register pins at TT, the command's figure) | no pin over (36 ps) | `make gate`, sign-off `clocks` |
+| Static IR drop per rail | at most 3% | 1.92% VDD, 1.34% VSS | 1.92% VDD | sign-off `ir` |
+| Power on the workload | reported | 155.7 mW, 129.5 mW of it the SRAMs (estimate) | 155.7 mW (estimate) | sign-off `power` |
+| Die area, outline fixed at RTL freeze | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | 52,390 um2, outline of 1.0 kept | sign-off `goals` |
+| Utilization (core less keep-out) | 62% at the freeze | 60.4% routed (the command's own measure 58.9%) | 60.4% routed (the command's 59.0%) | flow report |
+| SLVT share of cells | at most 28% | 1.9% | 1.9% | `make slvt` |
+| Clock skew, own measure | 60 ps | 35.0 ps at SS, 26.6 ps at FF | 35.0 ps at SS, 26.6 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 300 ps at SS, 184 ps at FF | 300 ps at SS, 184 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 97.5% | 97.5% | `make clock-layers` |
+| Scan shift through every chain | all 8 chains | pass | pass (chain 1 has the 16 new flops) | `make scan-sim` |
+| No control output unknown after reset | none | pass | pass | `make xcheck` |
+| Final netlist equal to the RTL | proved | proved | proved, against the patched RTL | `make equivalence` |
+| Layout gate | no failed item | 23 of 23 | 23 of 23 | `make gate` |
+| Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952, equal to 1.0 | `make pins` |
+| Hand-off views | every check | pass, model arcs of the ring outputs open | pass, model arcs of the ring outputs open; abstract and pin order equal to 1.0 | `make views` |
+| Protocol models | no error, under 5 minutes | pass (46 s, 140 s, 78 s) | not rerun (the protocol is unchanged) | `make model` and `make model-faults`, run on commit `44d829c` |
 
 SRAM timing and power rest on typical-only views of the macros, so paths
 through them and the power figures are estimates.
@@ -108,13 +178,20 @@ flow at full size to the GDS with the routed repair stage and its timing
 reports, the floorplan, scan, clock, clock-layer and SLVT checks, the layout
 gate, the hand-off views and the pin order, each own check once more on a
 damaged input to see it fail, the equivalence proof of the final netlist,
-and the early sign-off of the constraints and taps on the placed layout. It
-took 12 minutes in a fresh clone of the release commit `31c97b8`, with no
+and the early sign-off of the constraints and taps on the placed layout. For
+release 1.1 it then applies the ECO patch, runs the patched testbench with
+its coverage, and runs the ECO stage through detailed routing and the
+finishing stage, the layout gate (which fails on negative slack or a router
+violation) and the equivalence proof of the ECO's netlist against the patched
+RTL. It took 14 minutes in a fresh clone of commit `ed9cf96`, with no
 `build/` and an empty home folder.
 
-`make signoff` rebuilds everything from a clean checkout, runs the own checks
-and then the whole sign-off command, and writes a summary to
-`build/signoff/summary.txt`. The command compares the main figures with
+`make signoff` rebuilds everything from a clean checkout, release 1.0 and the
+ECO of release 1.1, runs the own checks on both layouts, checks that the
+synthesized netlist and the routed DEF of 1.0 equal those of its release run
+(`runs/release-1.0.sha256`), and then runs the whole sign-off command on
+`signoff/plb.toml` and `signoff/plb_eco.toml` side by side. It writes a
+summary to `build/signoff/summary.txt`. The command compares the main figures with
 `runs/signoff.csv`. After a change that moves them, `make signoff-record`
 renews that file, and the commit that lands it names the change. Both run
 outside CI and take about an hour. `make views` writes the hand-off views
@@ -124,18 +201,19 @@ into `build/views` (doc/integration.rst, section Hand-off views).
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL, one module per file, top `plb` |
+| `rtl/` | SystemVerilog RTL, one module per file, top `plb` (release 1.0) |
+| `eco/` | The RTL and testbench patch of release 1.1 |
 | `macros/`, `sim/` | Behavioural models of the SRAM macros and of the kit clock gate |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model (Python) and the Murphi protocol models (`model/protocol`) |
 | `doc/` | The plan, the interface specification, the integration notes and the design review |
 | `grade/` | The long-life grade set-up, built from the installed kit |
 | `constraints/` | SDC by mode (`func`, `shift`), clock and interface |
-| `flow/` | Layout stages in OpenROAD commands, the routed repair, the floorplan check, the layout gate and the hand-off views |
+| `flow/` | Layout stages in OpenROAD commands, the routed repair, the ECO stage, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `tests/` | Own checks: four-state reset check, scan shift simulation, and the damaged inputs of the layout gate and the view checks |
-| `scripts/` | Content-keyed build stages, clock-layer and SLVT checks, the abstract's keep-out opening and the report excerpts |
+| `scripts/` | Content-keyed build stages, clock-layer and SLVT checks, the abstract's keep-out opening, the report excerpts, and the ECO's scan netlist and design list |
 | `runs/` | Run table, run records and sign-off excerpts |
 
 Build output goes to `build/`, which starts empty. Make it a link to an empty
