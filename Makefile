@@ -308,9 +308,11 @@ keepout-fault: block-views
 
 # Functional ECO of release 1.1 on the routed layout of release 1.0
 # The patch applies to a copy of the RTL, the testbench and the design list in build/eco/src, whose other folders
-# link the project's own and whose build folder is build/eco/build. The stages and checks of 1.0 then run on the
-# patched netlist and on the ECO's layout as they are, and 1.0's sources and scripts stay untouched.
-.PHONY: eco-source eco-bench eco-mutants eco-synth eco-netlist eco-layout eco-finish eco-checks eco-views-equal eco-views-equal-fault eco-ci
+# link the project's own and whose build folder is build/eco/build. The ECO stage makes the same change at gate
+# level in the routed database of 1.0 (flow/eco_min_gap.tcl), and the patched RTL is synthesized only as the
+# reference of the equivalence checks. The stages and checks of 1.0 run on the ECO's layout as they are, and
+# 1.0's sources and scripts stay untouched.
+.PHONY: eco-source eco-bench eco-mutants eco-synth eco-layout eco-finish eco-checks eco-views-equal eco-views-equal-fault eco-ci
 ECO_PATCH := eco/min_gap.patch
 ECO_ROOT := build/eco/src
 ECO_BUILD := build/eco/build
@@ -341,30 +343,29 @@ eco-synth: eco-source grade
 	ln -sfn "$$(realpath -m $(GRADE_DIR))" $(ECO_BUILD)/grade
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o grade synth
 
-# Patched netlist with the scan chains of the released layout
-eco-netlist: eco-synth scan-netlist
-	ln -sfn "$$(realpath -m $(SCAN_NETLIST))" $(ECO_BUILD)/released.v
-	$(ECO_STAGE) eco-netlist --in scripts/eco_scan_netlist.py build/released.v build/synth/plb.v --out build/synth/plb_scan.v -- \
-	    bash -c 'python3 scripts/eco_scan_netlist.py build/released.v build/synth/plb.v build/synth/plb_scan.v > build/flow/logs/eco_scan.log || { tail -5 build/flow/logs/eco_scan.log; exit 1; }'
-	grep -v '^flow: chain' $(ECO_LOGS)/eco_scan.log
-
-# Take the patched netlist into the routed layout of 1.0, place and route the change
-eco-layout: eco-netlist finish
+# Take the gate-level change into the routed layout of 1.0, place and route it
+eco-layout: eco-source finish
 	ln -sfn "$$(realpath -m $(FLOW_DIR))/8_finish.odb" $(ECO_BUILD)/flow/0_start.odb
-	$(ECO_STAGE) eco-layout --in flow/eco_patch.tcl tools/eco_hooks.tcl $(FLOW_COMMON) build/flow/0_start.odb build/synth/plb_scan.v \
+	$(ECO_STAGE) eco-layout --in flow/eco_patch.tcl flow/eco_min_gap.tcl $(FLOW_COMMON) build/flow/0_start.odb \
 	    --out build/flow/7_eco.odb build/flow/7_eco.def -- \
 	    bash -c '$(PLACE_AND_ROUTE) flow/eco_patch.tcl > build/flow/logs/7_eco.log 2>&1 || { tail -20 build/flow/logs/7_eco.log; exit 1; }'
-	grep '^flow:' $(ECO_LOGS)/7_eco.log
+	grep '^flow:' $(ECO_LOGS)/7_eco.log | grep -v '^flow: chain'
 
 # Fill, final timing and GDS of the ECO, by the finishing stage of 1.0
 eco-finish: eco-layout
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o eco -o grade finish
 
+# Nets of the ECO's layout that differ from those of 1.0, by cause
+.PHONY: eco-nets
+eco-nets: eco-finish
+	python3 scripts/eco_net_changes.py $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def \
+	    --list $(ECO_BUILD)/flow/reports/eco_nets.txt
+
 # Own checks on the ECO's layout and the patched RTL
-eco-checks: eco-finish block-views
+eco-checks: eco-finish eco-synth block-views eco-nets
 	$(ECO_MAKE) gate check-clock clock-layers slvt pins views xcheck equivalence
 	CHECK_DEF=$(ECO_BUILD)/flow/final.def $(OPENROAD) flow/check_floorplan.tcl
-	STITCH_LOG=build/flow/logs/eco_scan.log $(ECO_MAKE) scan-sim
+	STITCH_LOG=build/flow/logs/7_eco.log $(ECO_MAKE) scan-sim
 	$(MAKE) --no-print-directory -o block-views eco-views-equal eco-views-equal-fault
 
 # Hand-off views of the ECO
@@ -408,7 +409,7 @@ release-1.0-equal-fault: finish
 	fi
 
 # ECO in CI: patched testbench, layout through detailed routing, gate and equivalence
-eco-ci: eco-bench eco-finish
+eco-ci: eco-bench eco-finish eco-synth
 	$(ECO_MAKE) gate equivalence
 
 # Early sign-off of the constraints and taps on the placed layout

@@ -13,27 +13,6 @@ gds = "build/eco/build/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-    "_093888_",
-    "_093891_",
-    "_093892_",
-    "_093893_",
-    "_093894_",
-    "_094116_",
-    "_094117_",
-    "_094118_",
-    "_100713_",
-    "_100714_",
-    "_100715_",
-    "_100716_",
-    "_100717_",
-    "_100718_",
-    "_100720_",
-    "_100721_",
-    "_109625_",
-    "_109626_",
-]
-reason = "the cells that the patch removes: gates whose function the patch changes, and which nothing else reads"
 
 # Size of the ECO, derived from the patch before the layout run (Minimum load gap ECO, section Size)
 [[goal]]
