@@ -311,6 +311,35 @@ A park buffer empties at one request per cycle unless the new pool is full, so
 ``RELEASE`` ends within 256 cycles plus the time that ``C``'s pool waits for
 credits.
 
+Sampled loads
+~~~~~~~~~~~~~
+
+Every sample counts towards the load of its bucket and towards the load of the
+pool that its request was resolved to, which is the pool on which the request
+leaves. A request for a bucket in migration is resolved to the new pool in
+every state, and a parked request is sampled when it enters its park buffer,
+not when it is released. The load counters are cleared when a pass ends, and a
+commanded move does not clear them. For the pass, a bucket belongs to the new
+pool of its latest migration from the install on, even though the ownership
+tables name the new pool only at the end of ``REDIRECT``.
+
+When a bucket moves in the middle of a window, its samples are therefore split
+between its pools. Those of requests resolved before the install count towards
+the old pool, and those of requests resolved from the install on count towards
+the new pool, whatever state the migration is in when they are taken. The
+bucket's own load holds all of them, and the pass sees the bucket only as one
+of the new pool. For example, with ``WINDOW`` 128, if bucket ``B`` of pool
+``H`` takes 96 samples and is then moved to pool ``Q`` through ``MOVE_POOL``,
+and bucket ``D`` of ``H`` takes the other 32, the pass sees load(H) = 128 and
+load(Q) = 0 and moves ``D`` to the coldest pool, although ``B`` has the larger
+load.
+
+The engine's own move is installed during its pass, before the counters are
+cleared, so in the next window the samples of ``B`` count towards ``C`` while
+its migration is still in ``PARK`` or ``RELEASE``. Only a request that was
+resolved before the install and left its L4 stage after the pass, because it
+waited that long for a full pool FIFO, still counts towards ``H``.
+
 Marker returns
 ~~~~~~~~~~~~~~
 
@@ -544,16 +573,20 @@ exactly as it is without the register. A move also needs a bucket ``B`` with
 and ``MIN_GAP`` values 0, 1 and 2 behave alike.
 
 No lane is sampled while a pass runs, so the pool loads of a pass add up to
-the samples of its window. That is ``WINDOW`` (1 when ``WINDOW`` is 0) unless
-``WINDOW`` was written during the window, because a window ends as soon as its
-sample count reaches ``WINDOW``. load(H) - load(C) therefore never exceeds the
-window's samples, and a ``MIN_GAP`` above them stops every move of the
-engine's own. When every sample of a window falls on one pool, load(H) is the
-window's sample count and load(C) is 0, so the difference is known exactly.
-0xFFFF still lets a pass move a bucket when ``WINDOW`` is 65,535 and every
-sample of the window fell on one pool and on at least two of its buckets.
-Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and ``CONTROL`` bit 0
-clear stops the engine's own moves whatever ``MIN_GAP`` holds.
+the samples of its window. The loads of the buckets that a pool owns at the
+pass need not add up to the pool's load, because a bucket that moved in the
+window leaves the samples taken before its install on its old pool (see
+Sampled loads). The sample count of a window is ``WINDOW`` (1 when ``WINDOW``
+is 0) unless ``WINDOW`` was written during the window, because a window ends
+as soon as its sample count reaches ``WINDOW``. load(H) - load(C) therefore
+never exceeds the window's samples, and a ``MIN_GAP`` above them stops every
+move of the engine's own. When every sample of a window counts towards one
+pool, load(H) is the window's sample count and load(C) is 0, so the difference
+is known exactly. 0xFFFF still lets a pass move a bucket when ``WINDOW`` is
+65,535 and every sample of the window fell on one pool and on at least two of
+its buckets. Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and
+``CONTROL`` bit 0 clear stops the engine's own moves whatever ``MIN_GAP``
+holds.
 
 A pass starts in the core cycle in which ``STATE`` bit 9 rises. It reads
 ``MIN_GAP`` once, in the core cycle in which it has scanned all 4,096 buckets

@@ -240,7 +240,9 @@ without reading the ownership tables. A core reset fills the fields with
 owner ``bucket mod POOLS`` and load 0, and an install writes the new owner.
 One request every four cycles is sampled, from the lanes in turn. A window
 ends after ``WINDOW`` samples. The engine then runs its pass and clears every
-load and pool load, keeping the owners.
+load and pool load, keeping the owners. A sample counts towards the pool that its
+request was resolved to, so a bucket that moves in a window leaves its
+earlier samples on the old pool (interface, section Sampled loads).
 
 Memories
 --------

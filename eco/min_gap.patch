@@ -119,7 +119,7 @@ diff -ruN a/rtl/plb_regs.sv b/rtl/plb_regs.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -143,6 +143,15 @@
+@@ -150,6 +150,19 @@
         one pool in every cycle, and the pools of responder 7 all backlogged while its credits come back one
         every eight cycles: no pool may wait through more of the responder's
         transfers than there are other pools on it (4 at ``POOLS`` 40).
@@ -129,13 +129,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       exactly 32. The engine must move at ``MIN_GAP`` 0, stay still for four
 +       windows at 33 while its passes go on (no marker, ``MIGRATIONS``
 +       unchanged, no live entry in ``STATE``), and move again at 32 and at a
-+       random value below 32. A commanded move runs at 0xFFFF, and a core
-+       reset returns the register to 0, after which the engine moves again.
-+       Every engine move must take a loaded bucket of the hot pool to pool 0.
++       random value below 32. A commanded move of one of the three buckets to
++       another pool runs at 0xFFFF. Its samples then count towards that pool,
++       so the gap stays below 32 and the engine must stay still for two
++       windows at 32, and at 0 it must move one of the other two buckets. A
++       core reset returns the register to 0, after which the engine moves
++       again. Every engine move must take a loaded bucket of the hot pool to
++       pool 0.
  
  The requirement of 3.6 requests per cycle is stated at 32 pools. The
  workload run scales it with the reference model's figure for the pool count
-@@ -171,6 +180,12 @@
+@@ -178,6 +191,12 @@
       - 3.60
       - 3.64
  
@@ -148,7 +152,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+seed=N`` changes the random choices of any run (default 1). The sign-off
  command appends ``+period_ns=0.909``, which sets the core clock. The ring clock
  is 4 ns.
-@@ -178,7 +193,8 @@
+@@ -185,7 +204,8 @@
  Results
  -------
  
@@ -158,25 +162,34 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The figures are 3.85 requests per cycle, against the 3.64 required at 40
  pools, and a latency of 6 cycles. The engine makes 2 migrations in the
  workload run. Wall times
-@@ -220,6 +236,9 @@
+@@ -227,6 +247,9 @@
     * - ``+test=stalls``
       - 6,000
       - 0.15
 +   * - ``+test=min_gap``
-+     - 87,000
-+     - 0.6
++     - 101,000
++     - 0.7
  
  In the four-state simulator every run prints ``BENCH PASS``, but the run still
  exits with an error, because assertions inside the design fail at the first
-@@ -313,7 +332,12 @@
+@@ -295,7 +318,7 @@
+    * - Sampled loads: a sample counts towards the pool its request was
+        resolved to, also in PARK; a commanded move keeps the counters; the
+        pass sees a moved bucket only as one of its new pool
+-     - migrate (windows with a move)
++     - migrate (windows with a move), min_gap
+    * - Redirect entries: 32 buckets can be in migration at once; marker tags
+        are entry indices; ``STATE`` bits 5:0 count the live entries
+      - markers
+@@ -324,7 +347,12 @@
         nodes and operations passed unchanged
       - all (monitor), ring
     * - Ring registers and core registers: reset values and access
 -     - ring, core_reset, ring_reset
 +     - ring, core_reset, ring_reset, min_gap
 +   * - Minimum load gap: a pass moves only at a gap of ``MIN_GAP`` or more;
-+       the gap is the window's sample count when every sample falls on one
-+       pool; passes go on while nothing moves; commanded moves ignore
++       the gap is the window's sample count when every sample counts towards
++       one pool; passes go on while nothing moves; commanded moves ignore
 +       ``MIN_GAP``; a core reset returns it to 0
 +     - min_gap
     * - Register ring: a core access completes within 12 ring cycles
@@ -185,7 +198,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
 --- a/tb/plb_tb.sv
 +++ b/tb/plb_tb.sv
-@@ -1844,8 +1844,9 @@
+@@ -1964,8 +1964,9 @@
      core_expect(MARKER_DROPS, 16'hFFFF, 16'h0000, "MARKER_DROPS");
      core_expect(STATE, 16'h033F, 16'h0100, "STATE");
      core_expect(POOLS_REG, 16'hFFFF, 16'(pools), "POOLS");
@@ -196,7 +209,7 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
        core_expect(address, 16'hFFFF, 16'h0000, $sformatf("core 0x%02h", address));
      end
  
-@@ -1859,8 +1860,14 @@
+@@ -1979,8 +1980,14 @@
      core_expect(WINDOW, 16'hFFFF, 16'h0203, "WINDOW");
      core_write(MOVE_BUCKET, 16'hFABC);
      core_expect(MOVE_BUCKET, 16'h0FFF, 16'h0ABC, "MOVE_BUCKET");
@@ -213,7 +226,7 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
      core_write(MIGRATIONS, 16'h1234);
      core_expect(MIGRATIONS, 16'hFFFF, 16'h0000, "MIGRATIONS after a write");
      core_write(MARKER_DROPS, 16'h1234);
-@@ -2717,6 +2724,206 @@
+@@ -2837,6 +2844,221 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -339,6 +352,7 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
 +    int hot_pool;
 +    int prior;
 +    int bucket;
++    int target;
 +    int below;
 +
 +    $display("test min_gap: reset value and access");
@@ -390,8 +404,11 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
 +    expect_no_moves(1, "MIN_GAP 0xFFFF");
 +    prebind = 1'b1;
 +    bucket = gap_buckets[$urandom_range(2)];
++    do begin
++      target = other_pool(hot_pool, 1'b1);
++    end while (target == 0);
 +    prior = markers_seen;
-+    command_move(bucket, other_pool(hot_pool, 1'b1), 1'b1);
++    command_move(bucket, target, 1'b1);
 +
 +    // Allow for a running pass, because the specification does not bound the start of a commanded move
 +    wait_marker(prior, gap_round() + 2000, "commanded move at MIN_GAP 0xFFFF");
@@ -400,6 +417,17 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
 +    expect_no_moves(1, "after the commanded move at MIN_GAP 0xFFFF");
 +    core_expect(MOVE_STATUS, 16'h0007, 16'h0000, "MOVE_STATUS after the commanded move");
 +    core_expect(MIN_GAP, 16'hFFFF, 16'hFFFF, "MIN_GAP after the commanded move");
++
++    // The moved bucket's samples now count towards its new pool, so the gap of every window stays below its samples
++    $display("test min_gap: MIN_GAP %0d with bucket %0d of the traffic moved to pool %0d", GAP_WINDOW, bucket, target);
++    core_write(MIN_GAP, 16'(GAP_WINDOW));
++    expect_no_moves(2, "MIN_GAP equal to the window after the commanded move");
++    prior = markers_seen;
++    core_write(MIN_GAP, 16'h0000);
++    expect_gap_move(prior, hot_pool, "MIN_GAP 0 after the commanded move");
++    if (markers_seen > prior && mig_bucket[prior] == bucket) begin
++      fail($sformatf("MIN_GAP 0 after the commanded move: moved bucket %0d, which pool %0d owns", bucket, target));
++    end
 +
 +    $display("test min_gap: core reset returns MIN_GAP to 0");
 +    drain(3000, "before the core reset");
@@ -420,7 +448,7 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
    // Main
  
    initial begin
-@@ -2846,6 +3053,7 @@
+@@ -2966,6 +3188,7 @@
        "ring_reset": test_ring_reset();
        "resets_min": test_resets_min();
        "stalls": test_stalls();
@@ -431,16 +459,16 @@ diff -ruN a/tb/plb_tb.sv b/tb/plb_tb.sv
 diff -ruN a/tb/plb_tb_pkg.sv b/tb/plb_tb_pkg.sv
 --- a/tb/plb_tb_pkg.sv
 +++ b/tb/plb_tb_pkg.sv
-@@ -17,6 +17,8 @@
-   localparam int WRITEBACK_LIMIT = 600;
+@@ -18,6 +18,8 @@
    localparam int LONG_WINDOW = 200;
    localparam int ENGINE_LIMIT = 30000;
+   localparam int MOVE_WINDOW = 128;
 +  localparam int GAP_WINDOW = 32;
 +  localparam int GAP_RATE = 20;
  
    // Throughput requirement, stated at 32 pools
    localparam real REQUIRED_RATE = 3.6;
-@@ -43,6 +45,7 @@
+@@ -44,6 +46,7 @@
    localparam logic [7:0] MARKER_DROPS = 8'h06;
    localparam logic [7:0] STATE = 8'h07;
    localparam logic [7:0] POOLS_REG = 8'h08;

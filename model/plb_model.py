@@ -446,6 +446,49 @@ class Rebalance:
         return bucket, owner[bucket], pool
 
 
+class Window:
+    """Load counters of one sampling window and the owners that a pass reads.
+
+    A sample names its bucket and the pool that its request was resolved to,
+    as Ownership.accept() returns it.
+    """
+
+    def __init__(self, pools=POOLS, window=1024):
+        self.pools = pools
+        self.window = max(1, window & 0xFFFF)
+        self.owner = [initial_owner(bucket, pools) for bucket in range(BUCKETS)]
+        self.clear()
+
+    def clear(self):
+        self.pool_load = [0] * self.pools
+        self.bucket_load = [0] * BUCKETS
+        self.samples = 0
+
+    @property
+    def ended(self):
+        return self.samples >= self.window
+
+    def sample(self, bucket, pool):
+        if self.ended:
+            raise ModelError("sample after the end of the window")
+
+        # count towards the resolved pool, not the owner at the pass
+        self.pool_load[pool] += 1
+        self.bucket_load[bucket] += 1
+        self.samples += 1
+
+    def install(self, bucket, new):
+        # A move installed in mid-window leaves the counters as they are.
+        self.owner[bucket] = new
+
+    def run_pass(self, engine, live=()):
+        move = engine.own_move(self.pool_load, self.bucket_load, self.owner, live)
+        if move is not None:
+            self.install(move[0], move[2])
+        self.clear()
+        return move
+
+
 # Head-of-line throughput
 
 def throughput(pools=POOLS, cycles=200000, seed=1):

@@ -224,6 +224,75 @@ class MinimumGapTest(unittest.TestCase):
         self.assertEqual(table.entries[0].new, 20)
 
 
+def key_in_pool(pool, skip=()):
+    key = 0
+    while model.bucket_of(key) % 32 != pool or model.bucket_of(key) in skip:
+        key += 1
+    return key
+
+
+class WindowTest(unittest.TestCase):
+
+    def take(self, table, window, lane, key, count):
+        for handle in range(count):
+            pool = table.accept(lane, request(key, handle))
+            window.sample(model.bucket_of(key), pool)
+
+    def test_moved_bucket_leaves_samples_behind(self):
+        table = model.Ownership(32)
+        window = model.Window(32, window=128)
+        stay_key = key_in_pool(OLD, skip={BUCKET})
+        stay = model.bucket_of(stay_key)
+
+        # move BUCKET out of OLD in mid-window, after 96 samples
+        self.take(table, window, 0, KEY, 96)
+        table.install(0, BUCKET, OLD, NEW)
+        window.install(BUCKET, NEW)
+        self.assertEqual(window.samples, 96)
+        self.take(table, window, 1, stay_key, 32)
+        self.assertTrue(window.ended)
+
+        self.assertEqual(window.pool_load[OLD], 128)
+        self.assertEqual(window.pool_load[NEW], 0)
+        self.assertEqual(window.run_pass(model.Rebalance(), table.live_buckets()), (stay, OLD, 0))
+        self.assertEqual(window.samples, 0)
+        self.assertEqual(window.owner[stay], 0)
+
+    def test_parked_samples_count_to_new_pool(self):
+        table = model.Ownership(32)
+        window = model.Window(32, window=128)
+        join_key = key_in_pool(NEW, skip={BUCKET})
+        join = model.bucket_of(join_key)
+
+        # park BUCKET on its way to NEW, beside a bucket that NEW owns
+        table.install(0, BUCKET, OLD, NEW)
+        window.install(BUCKET, NEW)
+        self.take(table, window, 0, KEY, 16)
+        self.assertEqual(len(table.parked[0]), 16)
+        self.take(table, window, 1, join_key, 112)
+
+        self.assertEqual(window.pool_load[OLD], 0)
+        self.assertEqual(window.pool_load[NEW], 128)
+        self.assertEqual(window.run_pass(model.Rebalance(), table.live_buckets()), (join, NEW, 0))
+
+    def test_own_move_in_next_window(self):
+        table = model.Ownership(32)
+        window = model.Window(32, window=64)
+        self.take(table, window, 0, KEY, 40)
+        self.take(table, window, 1, key_in_pool(OLD, skip={BUCKET}), 24)
+        bucket, old, new = window.run_pass(model.Rebalance(), table.live_buckets())
+        self.assertEqual((bucket, old, new), (BUCKET, OLD, 0))
+        table.install(0, bucket, old, new)
+
+        # the next window counts the bucket on its new pool while it is still parked
+        self.take(table, window, 0, KEY, 64)
+        self.assertEqual(window.pool_load[0], 64)
+        self.assertIsNone(window.run_pass(model.Rebalance(), table.live_buckets()))
+        with self.assertRaises(model.ModelError):
+            for handle in range(65):
+                window.sample(BUCKET, 0)
+
+
 class ThroughputTest(unittest.TestCase):
 
     def test_figures(self):

@@ -36,6 +36,10 @@ model = ["macros/fakeregfile_128x64.sv"]
 patch = "tests/faults/credit_unregistered.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/parked_unsampled.patch"
+fails = "bench"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

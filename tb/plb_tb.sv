@@ -1781,6 +1781,124 @@ module plb_tb;
     drain(3000, "engine candidate");
   endtask
 
+  // Start a window with empty load counters and the owners of a core reset
+  task automatic fresh_window(string what);
+    lanes_off();
+    drain(3000, what);
+    core_reset_pulse(10);
+    @(negedge core_clk);
+    for (int r = 0; r < RESPONDERS; r++) begin
+      marker_hold[r] = 1'b0;
+    end
+    wait_lanes_ready();
+    core_write(WINDOW, 16'(MOVE_WINDOW));
+  endtask
+
+  // Poll STATE bit 9 until it reads as wanted
+  task automatic wait_pass_state(bit running, string what);
+    bit [15:0] value;
+    value = {6'd0, !running, 9'd0};
+    for (int i = 0; i < ENGINE_LIMIT / 100 && value[9] != running; i++) begin
+      core_wait(40);
+      core_read(STATE, value);
+    end
+    if (value[9] != running) begin
+      fail($sformatf("%s: STATE bit 9 still %0d after %0d cycles", what, !running, ENGINE_LIMIT));
+    end
+  endtask
+
+  // Check that the pass that ends the window moves bucket from old_pool to pool 0
+  task automatic expect_engine_move(int prior, int bucket, int old_pool, string what);
+    wait_pass_state(1'b0, what);
+    if (markers_seen != prior + 1) begin
+      fail($sformatf("%s: %0d engine moves in the pass after the window, the stated loads give one", what,
+                     markers_seen - prior));
+      return;
+    end
+    for (int i = 0; i < 100 && !mig_bound[prior]; i++) begin
+      core_wait(10);
+    end
+    $display("test migrate: %s, engine moved bucket %0d from pool %0d to pool %0d", what, mig_bucket[prior],
+             mig_old[prior], mig_new[prior]);
+    if (mig_old[prior] != old_pool || mig_bucket[prior] != bucket || mig_new[prior] != 0) begin
+      fail($sformatf("%s: the stated loads name bucket %0d of pool %0d to pool 0", what, bucket, old_pool));
+    end
+  endtask
+
+  // Samples taken before a commanded move stay on the old pool, and the moved bucket leaves its candidates
+  task automatic window_move_out();
+    int hot_pool;
+    int target;
+    int moved;
+    int staying;
+    int prior;
+    $display("test migrate: a bucket moved out of the hot pool in mid-window, WINDOW %0d", MOVE_WINDOW);
+    fresh_window("move out start");
+    hot_pool = $urandom_range(pools - 1, 1);
+    do begin
+      target = other_pool(hot_pool, 1'b1);
+    end while (target == 0);
+    moved = bucket_on_pool(hot_pool);
+    do begin
+      staying = bucket_on_pool(hot_pool);
+    end while (staying == moved);
+
+    // Take about three quarters of the window on the bucket that moves, then stop it
+    lane_stream(0, 100, key_for_bucket(moved));
+    core_wait(12 * MOVE_WINDOW);
+    lanes_off();
+    core_wait(20);
+    prebind = 1'b1;
+    move_and_wait(moved, target, "move out");
+    prebind = 1'b0;
+
+    // The bucket that stays fills the window, so every sample counts towards the hot pool and the lighter bucket moves
+    prior = markers_seen;
+    lane_stream(1, 100, key_for_bucket(staying));
+    lane_stream(2, 100, key_for_bucket(staying));
+    wait_pass_state(1'b1, "move out");
+    expect_engine_move(prior, staying, hot_pool, "move out");
+    engine_off_and_settle();
+    drain(3000, "move out");
+  endtask
+
+  // Samples of a parked bucket count towards its new pool, and a bucket in migration is no candidate
+  task automatic window_move_parked();
+    int old_pool;
+    int new_pool;
+    int moved;
+    int resident;
+    int prior;
+    $display("test migrate: a parked bucket joins a pool in mid-window, WINDOW %0d", MOVE_WINDOW);
+    fresh_window("parked move start");
+    old_pool = $urandom_range(pools - 1);
+    do begin
+      new_pool = other_pool(old_pool, 1'b1);
+    end while (new_pool == 0);
+    moved = bucket_on_pool(old_pool);
+    resident = bucket_on_pool(new_pool);
+
+    // Hold the marker, so that every request of the moved bucket in the window is parked
+    @(negedge core_clk);
+    marker_hold[old_pool % RESPONDERS] = 1'b1;
+    prebind = 1'b1;
+    prior = markers_seen;
+    command_move(moved, new_pool, 1'b1);
+    wait_marker(prior, 2000, "parked move");
+    prebind = 1'b0;
+    lane_stream(0, 100, key_for_bucket(moved));
+    lane_stream(1, 100, key_for_bucket(resident));
+    lane_stream(2, 100, key_for_bucket(resident));
+
+    // Release the marker once the window has ended and its pass runs
+    wait_pass_state(1'b1, "parked move");
+    prior = markers_seen;
+    release_markers(old_pool % RESPONDERS);
+    expect_engine_move(prior, resident, new_pool, "parked move");
+    engine_off_and_settle();
+    drain(3000, "parked move");
+  endtask
+
   task automatic test_migrate();
     engine(1'b0, 16);
     prebind = 1'b1;
@@ -1793,6 +1911,8 @@ module plb_tb;
     r3_hot_after_move();
     r9_dominant_bucket();
     engine_candidate();
+    window_move_out();
+    window_move_parked();
   endtask
 
   // ------------------------------------------------------------------

@@ -17,6 +17,7 @@ package plb_tb_pkg;
   localparam int WRITEBACK_LIMIT = 600;
   localparam int LONG_WINDOW = 200;
   localparam int ENGINE_LIMIT = 30000;
+  localparam int MOVE_WINDOW = 128;
 
   // Throughput requirement, stated at 32 pools
   localparam real REQUIRED_RATE = 3.6;
