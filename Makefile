@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff signoff-record tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
+.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -438,26 +438,37 @@ mutants:
 # a summary of what they found
 # The command compares the main figures with runs/signoff.csv. After a change that moves them, make signoff-record
 # renews the file, and the commit that lands it says which change moved them. The two sign-off runs read the same
-# build and write to their own folders, so they run side by side.
+# build and write to their own folders. They run one after the other, because their process trees peaked at
+# 20.4 and 21.4 GiB side by side on a machine of 47 GB (runs/signoff-full.rst), and each run's peak memory and
+# time go to build/signoff/NAME.memory.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_JOBS := 4
+define signoff_command
+	python3 scripts/peak_memory.py --out build/signoff/$(2).memory -- \
+	    signoff run signoff/$(1).toml $(3) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+endef
+define signoff_summary
+	{ echo "Own checks (build/signoff/own_checks.log)"; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence|eco|eco_net_changes): ' build/signoff/own_checks.log; \
+	  for run in $(1); do \
+	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
+	    cat build/signoff/$$run.memory; \
+	  done; } > $(SIGNOFF_SUMMARY); \
+	grep -h '^SIGNOFF' $(foreach run,$(1),build/signoff/$(run).log); \
+	echo "signoff: summary in $(SIGNOFF_SUMMARY)"
+endef
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
 	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence eco-checks \
 	    release-1.0-equal release-1.0-equal-fault 2>&1 \
 	    | tee build/signoff/own_checks.log
-	signoff run signoff/plb.toml $(1) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
-	signoff run signoff/plb_eco.toml $(1) -j 4 --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence|eco): ' build/signoff/own_checks.log; \
-	  for run in full eco; do \
-	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
-	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
-	  done; } > $(SIGNOFF_SUMMARY); \
-	tail -q -n 1 build/signoff/full.log build/signoff/eco.log; \
-	echo "signoff: summary in $(SIGNOFF_SUMMARY)"; \
-	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	status=0; \
+	$(call signoff_command,plb,full,$(1)) || status=1; \
+	$(call signoff_command,plb_eco,eco,$(1)) || status=1; \
+	$(call signoff_summary,full eco); \
+	exit $$status
 endef
 
 signoff:
@@ -466,6 +477,14 @@ signoff:
 # Whole sign-off that renews runs/signoff.csv, for use after a change that moves the figures
 signoff-record:
 	$(call signoff_run,--record)
+
+# Release bars of both configurations on the build of make signoff, one after the other
+signoff-release:
+	status=0; \
+	$(call signoff_command,plb,release-full,--release) || status=1; \
+	$(call signoff_command,plb_eco,release-eco,--release) || status=1; \
+	for run in release-full release-eco; do grep -h '^SIGNOFF' build/signoff/$$run.log; cat build/signoff/$$run.memory; done; \
+	exit $$status
 
 # Build folder outside the checkout
 # The equivalence checker reads its inputs only from a real folder outside the repository, so build/ must be a link
