@@ -471,8 +471,10 @@ define signoff_run
 	exit $$status
 endef
 
+# SIGNOFF_ARGS=--release makes its two runs the release bars of both configurations.
+SIGNOFF_ARGS :=
 signoff:
-	$(call signoff_run,)
+	$(call signoff_run,$(SIGNOFF_ARGS))
 
 # Whole sign-off that renews runs/signoff.csv, for use after a change that moves the figures
 signoff-record:

@@ -374,6 +374,17 @@ give hold at FF.
      - 0
      - 13,187
      - `eco-min-gap <eco-min-gap.rst>`_
+   * - ``eco-4``
+     - 40
+     - ECO to GDS, gate-level change
+     - 88,171
+     - 23.8
+     - 0.0
+     - 15.1
+     - \-
+     - 0
+     - 13,187
+     - `eco-min-gap <eco-min-gap.rst>`_
    * - ``eco-record``
      - 40
      - ECO sign-off with --record (1.0 testbench)
@@ -412,6 +423,6 @@ Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
 violations at the end of its run. The rows of ``signoff-3`` and ``signoff-4``
 were read again from their logs for this column. Rows ``chain-leaf``,
-``credit-reg`` and ``eco-1`` to ``eco-3`` give the flow's own final timing
+``credit-reg`` and ``eco-1`` to ``eco-4`` give the flow's own final timing
 (``eco-1`` before fill). The ECO routes incrementally, without a global
 overflow count.

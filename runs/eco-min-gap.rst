@@ -4,12 +4,16 @@ Minimum load gap ECO (release 1.1)
 Release 1.1 adds the core register ``MIN_GAP`` (Twinspot-PLB interface,
 sections Core registers and Minimum load gap) as a functional ECO on the
 routed layout of release 1.0. The RTL and testbench change is
-``eco/min_gap.patch``. ``make eco-finish`` applies it to a copy in
-``build/eco/src``, synthesizes the copy with the synthesis script of 1.0,
-takes the patched netlist into the routed 1.0 database
-(``flow/eco_patch.tcl``), and finishes the layout with the finishing stage of
-1.0. The figures below are from runs on commit ``7f394d2`` unless a row names
-another, in the ``build/eco/build`` of a build that also held release 1.0.
+``eco/min_gap.patch``, which make applies to a copy in ``build/eco/src``.
+``make eco-finish`` makes the same change at gate level in the routed 1.0
+database (``flow/eco_patch.tcl`` with the cells of
+``flow/eco_min_gap.tcl``), and finishes the layout with the finishing stage of
+1.0. The patched RTL is synthesized with the synthesis script of 1.0 as the
+reference of the equivalence checks. Runs ``eco-1`` to ``eco-3`` took the
+synthesized netlist of the patched RTL into the layout instead (section
+Runs). Their figures are from runs on commit ``7f394d2`` and those of
+``eco-4`` from commit ``2ec65a5``, in the ``build/eco/build`` of a build that
+also held release 1.0.
 
 Under the sustained workload (``test=workload``, 20,000 cycles, 40 pools) the
 engine of 1.0 makes 2 migrations although the pools are evenly loaded. A window
@@ -131,6 +135,112 @@ it places the new ones.
 
 These are the flow's own figures (``eco-1`` before fill, the others after the
 finishing stage), with the grade's derates.
+
+Rerouted nets
+-------------
+
+``eco-3`` rerouted 308 nets by the sign-off command's count, against the goal
+of 270 derived under Size. The goal stays as derived. ``make eco-nets``
+(``scripts/eco_net_changes.py``) compares the nets of the ECO's final DEF
+with those of 1.0 and gives every net whose pins or wires differ one cause,
+taken in this order: a clock net, a net on a repair buffer, a new net, a
+removed net, a net of 1.0 whose pins changed, and a net of 1.0 with the same
+pins that the router rewired beside the change. It counts 311 nets on
+``eco-3``, 3 more than the command, on the command's own copies of the two
+DEF files as on the flow's.
+
+The comparison of ``eco-3`` showed that most of the change came from how the
+netlist update mapped the patched synthesis onto the layout, and not from
+the patch. It rewired the inputs of 1.0 gates whose function stayed (for
+example ``_094114_`` and ``_100711_`` lost and gained pins on five nets each),
+removed 18 gates whose outputs the patch changes and rebuilt them from 29
+inverters and 27 AO32 cells, and tapped the reset at its source flop. On top
+of that came 11 repair buffers (22 nets) and 5 flops moved to other leaves (7
+clock nets). The earlier argument in this record, that no change of the stage
+could close the miss because repair and clock moves account for only about
+30 nets, left out the 18 nets rewired beside the change and took the mapping
+as given, so it did not hold.
+
+The ECO stage now makes the change at gate level, as ``eco-4``. It taps the
+released registers (address, write data, threshold, state and the three
+pipeline valid flags) and four released nets (the register write strobe, the
+access in progress and two copies of the inverted core reset, each checked
+by its driver cell), and adds:
+
+* the 16 ``MIN_GAP`` flops, each with one OAI22 that loads the write data,
+  clears in reset and holds, and a decode of address 0x09 with its read and
+  write strobes (6 cells),
+* one AO21 ahead of each ``ack_rdata`` flop for the read-back, where the
+  logic of 1.0 gives 0 for address 0x09, and one INVx3 for each bit's true
+  value, which travels about 60 um to the compare,
+* the compare as a chain of the inverted borrow of ``threshold - min_gap``
+  in majority cells, with the upper byte formed for both borrows of the lower
+  one (25 cells, 10 levels), placed by the threshold flops,
+* at the end of ``FIELD_DRAIN``, a short gap forces state 9 (``CLEAR``) in
+  place of 7 (``INSTALL``) on state bits 1 to 3 (8 cells).
+
+Every driver is sized for its loads, so no repair runs. The new flops go in
+groups of an even size on the clock leaf of a released scan flop whose output
+feeds the next scan input directly, and join the chain behind it, so each
+flop is connected to a leaf with room once. A first try chained the new
+flops from nearest to nearest across three leaves, and the links between
+leaves missed hold at FF by 2.3 ps in the stage's own timing, because the
+late capture and early launch derates do not cancel on separate leaves. The
+groups keep every new link on one leaf. Released nets whose pins change lose
+their wires, and every other net keeps its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - ``eco-3``
+     - ``eco-4``
+   * - New nets
+     - 123
+     - 103
+   * - Nets of 1.0 with changed pins
+     - 128
+     - 76
+   * - Removed nets
+     - 13
+     - 0
+   * - Rewired beside the change
+     - 18
+     - 14
+   * - Nets on repair buffers
+     - 22
+     - 0
+   * - Clock nets
+     - 7
+     - 3
+   * - Nets rerouted, flow's count
+     - 311
+     - 196
+   * - Cells added, removed
+     - 141, 18
+     - 103, 0
+
+The 76 nets of 1.0 are the 16 write data, 16 threshold and 16 read data
+bits, 8 address bits, 4 state bits and their 3 next-state nets, the 3 valid
+flags, the 4 tapped nets, 4 scan enables and the outputs of two anchor flops
+(the third anchor is an address flop, counted above). This one attempt
+met the goal with room, by the flow's count, before the sign-off command
+ran, so the other two attempts (routing only what changed, and sizing and
+clocking without repair) were not made as attempts of their own, although
+the gate-level stage takes up both. The 14 nets rewired beside the change
+remain, since the router rewires neighbours where new cells and wires need
+room.
+
+Output of ``make eco-nets`` on ``eco-4``::
+
+    eco_net_changes: 103 cells added, 0 removed, 0 of the added by repair, fill not counted
+    eco_net_changes: new                          103
+    eco_net_changes: removed                        0
+    eco_net_changes: changed pins                  76
+    eco_net_changes: rewired beside the change     14
+    eco_net_changes: repair                         0
+    eco_net_changes: clock                          3
+    eco_net_changes: nets rerouted                196
 
 Results
 -------
