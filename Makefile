@@ -344,7 +344,8 @@ eco-synth: eco-source grade
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o grade synth
 
 # Take the gate-level change into the routed layout of 1.0, place and route it
-eco-layout: eco-source finish
+eco-layout: eco-source grade finish
+	ln -sfn "$$(realpath -m $(GRADE_DIR))" $(ECO_BUILD)/grade
 	ln -sfn "$$(realpath -m $(FLOW_DIR))/8_finish.odb" $(ECO_BUILD)/flow/0_start.odb
 	$(ECO_STAGE) eco-layout --in flow/eco_patch.tcl flow/eco_min_gap.tcl $(FLOW_COMMON) build/flow/0_start.odb \
 	    --out build/flow/7_eco.odb build/flow/7_eco.def -- \
