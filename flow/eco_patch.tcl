@@ -40,14 +40,19 @@ proc eco_connect {inst pin net} {
     eco_note $net
     $iterm connect $net
 }
+# A cell and a net of one name break the netlist that the finishing stage writes, so each name is checked.
 proc eco_net {name} {
     set net [$::block findNet $name]
-    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+    if {$net eq "NULL"} {
+        if {[$::block findInst $name] ne "NULL"} { error "net $name would share its name with a cell" }
+        set net [odb::dbNet_create $::block $name]
+    }
     return $net
 }
 proc eco_cell {name master connections} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} { error "no cell $master" }
+    if {[$::block findNet $name] ne "NULL"} { error "cell $name would share its name with a net" }
     set inst [odb::dbInst_create $::block $cell $name]
     foreach {pin net} $connections {
         if {![string match *_p_odb__dbNet $net]} { set net [eco_net $net] }
