@@ -418,6 +418,28 @@ give hold at FF.
      - 0
      - 13,187
      - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-9``
+     - 40
+     - release bars, 1.0 (the ECO's failed on parasitics)
+     - 88,068
+     - 59.5
+     - 0.0
+     - 19.1
+     - 1
+     - 0
+     - 13,172
+     - `signoff-full <signoff-full.rst>`_
+   * - ``signoff-10``
+     - 40
+     - release bar of the ECO, release 1.1
+     - 88,171
+     - 35.7
+     - 0.0
+     - 16.0
+     - \-
+     - 0
+     - 13,187
+     - `signoff-full <signoff-full.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -245,60 +245,56 @@ Output of ``make eco-nets`` on ``eco-4``::
 Results
 -------
 
-The sign-off figures are from run ``eco-record``, ``signoff run
-signoff/plb_eco.toml --record`` on the ``eco-3`` layout (commit ``f9b67aa``),
-and those of 1.0 from run ``signoff-5`` (README). That run read the 1.0
-testbench for the patched RTL, so its bench, coverage, mutant and gate
-simulation checks failed on the old check of address 0x09 in ``test=ring``.
-The patched testbench passes them (runs/signoff-full.rst, section Release
-1.1).
+The sign-off figures of ``eco-4`` are from the release bar of run
+``signoff-10`` (commit ``774fefd``, where the cells of the change are renamed
+``eco_gate_*`` and the layout is otherwise that of ``eco-4``), those of
+``eco-3`` from run ``eco-record`` (``signoff run signoff/plb_eco.toml
+--record`` on the ``eco-3`` layout, commit ``f9b67aa``), and those of 1.0
+from run ``signoff-5`` (README).
 
 .. list-table::
    :header-rows: 1
 
    * - Sign-off figure
      - Release 1.0
-     - ECO
+     - ``eco-3``
+     - ``eco-4``
    * - Setup at SS, func (ps)
      - +59.5
      - +34.3
+     - +35.7
    * - Hold at SS and FF (ps)
      - +19.1, +8.0
      - +16.9, +7.9
+     - +16.0, +5.6
    * - ``cells_added``, goal at most 150
      - \-
      - 141
+     - 103
    * - ``cells_removed``, goal at most 30
      - \-
      - 18
+     - 0
    * - ``cells_resized``, ``cells_moved``
      - \-
+     - 0, 0
      - 0, 0
    * - ``nets_rerouted``, goal at most 270
      - \-
      - 308 (missed)
+     - 196
    * - Frozen ports, pins, pin order, outline, placement
      - \-
      - 6 of 6 items passed, the 18 removed cells listed under ``except``
+     - 5 of 5 items passed, no ``except``
    * - Power on the workload (mW)
+     - 155.7
      - 155.7
      - 155.7
    * - Static IR drop, VDD
      - 1.92%
      - 1.92%
-   * - Clock skew, the command's figure (ps)
-     - 21
-     - 21
-
-The 308 nets are 136 new nets, 145 nets of 1.0 whose pins changed, 13 nets
-of 1.0 that went with the removed cells, and 17 nets that the router rewired
-beside the change (counted by comparing the nets of the two DEF files). The
-derivation under Size counted about 60 nets of 1.0 with changed pins, but the
-patch's gates read 145, among them the inputs of the 18 removed gates, whose
-functions the patch changes. The parts that the stage chooses, the repair
-buffers (about 22 nets) and the flops moved to other clock leaves (about 10),
-are together smaller than the 38 nets over the goal, so no change of the stage
-can close it. The miss stays open in signoff/pending.
+     - 1.92%
 
 The flow's own figures:
 
@@ -307,42 +303,58 @@ The flow's own figures:
 
    * - Figure
      - Release 1.0
-     - ECO (``eco-3``)
+     - ``eco-3``
+     - ``eco-4``
    * - Cells added, removed, resized (flow)
      - \-
      - 141, 18, 0
-   * - Nets that changed pins (netlist update)
+     - 103, 0, 0
+   * - Nets of 1.0 that change pins, clock leaves included (stage)
      - \-
      - 264
+     - 79
    * - Placed cells
      - 88,068
      - 88,191
+     - 88,171
    * - Cell area (um2)
      - 13,171.9
      - 13,187.2
+     - 13,187.3
    * - Setup at SS, flow (ps)
      - +48.9
      - +23.4
+     - +23.8
    * - Hold at SS and FF, flow (ps)
      - +15.2, +8.3
      - +18.1, +8.3
+     - +15.1, +8.1
    * - Router violations
      - 0
      - 0
-   * - Run time of the ECO stage and the finishing stage
+     - 0
+   * - Run time of the ECO stage
      - \-
-     - 35 s on 8 threads
+     - 35 s with the finishing stage
+     - about 15 s, on 8 threads
 
-The worst setup path of the ECO is the read-back of ``STATE`` into
-``u_regs.ack_rdata[3]``, which gained one OR2 of the patch (29 ps).
+The worst setup path of both ECO layouts is the read-back of ``STATE`` into
+``u_regs.ack_rdata``, which gained one gate of the change ahead of its flop
+(an AO21 of 34 ps in ``eco-4``).
 
 What was not done or not checked
 --------------------------------
 
 * No timing repair runs after routing, because the routed ECO meets timing.
-  A patch that misses would need one with the 1.0 cells held, which the stage
-  does not have.
-* The new flops join a chain by name, behind ``u_regs.migrations[0]``, and
-  not by place.
+  A change that misses would need one with the 1.0 cells held, which the
+  stage does not have.
+* The gate-level change names four nets of the 1.0 netlist that have no
+  register of their own (the register write strobe, the access in progress
+  and two copies of the inverted core reset). The stage checks each by its
+  driver cell and stops on a different base, and the equivalence checks
+  prove the result.
+* The attempts on the routed nets rewired beside the change and on a stage
+  that sizes and clocks without repair were not made as attempts of their
+  own, because the first attempt met the goal.
 * ``MIN_GAP`` has no status register that shows a pass stopped by the gap
   (design review, G1).

@@ -472,3 +472,137 @@ SS and +7.9 ps at FF, as in run ``eco-record``.
 ``signoff run signoff/plb_eco.toml --release`` was started on a build of the
 same commit and was killed by the same memory limit. It was not run again,
 and it cannot pass while the ECO's goal on ``nets_rerouted`` is open.
+
+Memory of the sign-off runs: memory-1
+-------------------------------------
+
+Before the next release run, the sign-off command ran on ``signoff/plb.toml``
+and ``signoff/plb_eco.toml`` side by side, at ``-j 4`` each as ``make
+signoff`` started them then, on the build of ``signoff-8`` (commit
+``4242136``), each under ``scripts/peak_memory.py``, which samples the
+resident memory of a command's whole process tree every 2 seconds. Other
+jobs of the project ran beside them (two ECO layout runs and a testbench
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Peak of its process tree
+     - Time
+     - Verdict
+   * - ``plb``
+     - 20.4 GiB
+     - 56.9 min
+     - ``SIGNOFF PASS plb: 30 passed``
+   * - ``plb_eco``
+     - 21.4 GiB
+     - 61.4 min
+     - ``SIGNOFF FAIL`` on the design check, because the links of
+       ``build/eco/src`` pointed to the checkout of ``signoff-8``, which had
+       been removed, and ``OPEN`` on ``nets_rerouted``
+
+The machine then had 38.4 GiB in use at its peak, of 47.2 GiB. The two trees
+alone add up to 41.8 GiB at their peaks (their peaks need not fall together),
+which would leave about 5 GiB with nothing else running, so ``make signoff`` and ``make
+signoff-release`` now run them one after the other and write each run's peak
+and time to ``build/signoff/NAME.memory``. The sign-off command's own Python
+process held 10.5 and 7.7 GB of these peaks, and each timing audit 2.2 to
+2.6 GB.
+
+Release 1.1: signoff-9
+----------------------
+
+Commit ``2cc46fa`` has the gate-level ECO stage (runs/eco-min-gap.rst).
+``make signoff SIGNOFF_ARGS=--release`` ran
+from a clean checkout of it, with ``build/`` linked to an empty folder and an
+empty home folder, and nothing else running on the machine. It rebuilt
+release 1.0 and the ECO and ran the own checks on both layouts (15 minutes).
+It then ran the sign-off command with ``--release`` on ``signoff/plb.toml``
+and then on ``signoff/plb_eco.toml``, so each of the two runs is also the
+release bar of its configuration.
+
+The synthesized netlist and the routed DEF of 1.0 equal those of the 1.0
+release run::
+
+    build/synth/plb.v: OK
+    build/flow/final.def: OK
+
+Own checks of the ECO's layout (build/signoff/summary.txt; ``check: 0
+failed`` is the floorplan check on the ECO's final DEF)::
+
+    eco_net_changes: nets rerouted                196
+    gate: 23 passed, 0 failed
+    check: all clocks pass
+    clock layers: pass  218 upper clock nets, 8917.3 um, 97.5 % on M5 to M7 (target 90 %)
+    slvt: pass  1674 of 88171 cells are SLVT, 1.9 % (limit 28 %)
+    equivalence: PASS in 33 s: the final netlist is equivalent to the RTL
+    check: 0 failed
+    scan: PASS, every chain shifts its pattern through at its length
+    eco: plb.lef equal to release 1.0
+    eco: plb_pins.csv equal to release 1.0
+
+The own checks of 1.0 passed as in ``signoff-8``, and the view check lists
+the model arcs of the ring outputs as open (``model_arcs``).
+
+Release bar of ``plb`` (62.5 minutes, process tree at most 20.6 GiB)::
+
+    PASS  bench        14 of 14 items passed, 992 s
+    PASS  coverage     3 of 3 items passed, 1854 s
+    PASS  mutants      2 of 2 items passed, 3559 s
+    PASS  faults       2 of 2 items passed, 179 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The faults check now also runs ``tests/faults/parked_unsampled.patch``, which
+the migrate run catches. The excerpt ``runs/signoff-9/report.txt`` differs
+from that of ``signoff-8`` only in paths, run times and the reset share of
+the longer migrate run, and the worst paths equal those of ``signoff-6``.
+
+The release bar of the ECO failed. Its parasitics check found no or partial
+parasitics on 71 nets (``eco_gap_address``, ``eco_gap_address_high`` and 69
+more), because the netlist that the command reads from the final DEF had
+cells and nets of one name, which its netlist reader refuses::
+
+    FAIL  parasitics   0 of 3 items passed, 960 s
+            fail SS: 71 of 90385 loaded nets have no or partial parasitics (unrouted or open?): eco_gap_address, ...
+            error final/build: ... final.v:347248: ERROR: Cannot add cell `\eco_gap_address ...
+
+Up to then 13 checks had passed (among them bench 15 of 15, coverage,
+placement, routing, slack 36 of 36 and electrical). The run was stopped 35
+minutes in, since it could not pass. The stage now names its cells
+``eco_gate_*`` and stops on a name that a cell and a net would share
+(commit ``774fefd``), and the layout is otherwise the same.
+
+Release 1.1: signoff-10
+-----------------------
+
+Commit ``774fefd`` is release 1.1, tagged ``v1.1``. A whole ``make signoff``
+of it would have run past the time that was left, so a clean checkout of it,
+with ``build/`` linked to an empty folder and an empty home folder, ran the
+part of ``make signoff`` that concerns the ECO: the flow of 1.0, the own
+checks of both layouts and the release check of 1.0's netlist and DEF, as
+``make signoff`` runs them, and then ``signoff run signoff/plb_eco.toml
+--release``. The release bar of ``plb`` was not run again. Between
+``2cc46fa`` and ``774fefd`` only the two ECO scripts changed, which that
+configuration does not read, and 1.0's netlist and DEF again equal those of
+its release run.
+
+Release bar of the ECO (57.8 minutes, process tree at most 21.1 GiB)::
+
+    PASS  frozen       5 of 5 items passed, 331 s
+    PASS  bench        15 of 15 items passed, 481 s
+    PASS  slack        36 of 36 items passed, 1620 s
+    PASS  gatesim      22 of 22 items passed, 2213 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 257 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The goals give 103 cells added, 0 removed and 196 nets rerouted (at most
+270), the same count as the flow's. Setup at SS is +35.7 ps and hold +16.0 ps
+at SS and +5.6 ps at FF (``u_regs.access_wdata[2]`` to ``u_regs.min_gap[2]``,
+through one OAI22). The record check passes within its tolerance, and
+``runs/signoff.csv`` was not renewed from this layout for lack of time. The own checks of both layouts passed
+as in ``signoff-9``. The excerpt is ``runs/signoff-10/report.txt`` with the
+worst setup path at SS and hold path at FF beside it.
