@@ -32,7 +32,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top plb -ignore_assertions {*}$sources
-read_sdc -read_dir /opt/signoff -read_dir build/grade constraints/plb_func.sdc
+read_sdc -read_dir [pwd] -read_dir /opt/signoff -read_dir build/grade constraints/plb_func.sdc
+
+# Stop on constraints that lost the core clock
+# A command that fails in read_sdc is only a warning, and the period comes from the design list.
+if {![llength [get_clocks core_clk]]} { error "synthesis: the constraints define no core_clk" }
+puts "synthesis: core_clk period [get_property [get_clocks core_clk] period]"
 
 # Keep the instantiated clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
