@@ -144,7 +144,9 @@ gate-fault: gate
 	$(call gate_fault,unmatched,GATE_SHIFT_SDC=$(FLOW_DIR)/gate_unmatched.sdc,constraints shift)
 	sed '/scan_out\[7\]/d' constraints/plb_func.sdc > $(FLOW_DIR)/gate_unconstrained.sdc
 	$(call gate_fault,unconstrained,GATE_FUNC_SDC=$(FLOW_DIR)/gate_unconstrained.sdc,unconstrained endpoints func)
-	sed -e 's/-period 909 /-period 700 /' -e 's/-hold 8 /-hold 40 /' constraints/plb_func.sdc > $(FLOW_DIR)/gate_slack.sdc
+	sed -e 's/-period $$core_period /-period [expr {$$core_period - 130}] /' -e 's/-hold 8 /-hold 40 /' constraints/plb_func.sdc \
+	    > $(FLOW_DIR)/gate_slack.sdc
+	! cmp -s constraints/plb_func.sdc $(FLOW_DIR)/gate_slack.sdc
 	$(call gate_fault,slack,GATE_FUNC_SDC=$(FLOW_DIR)/gate_slack.sdc,setup ss)
 	{ cat constraints/plb_func.sdc; echo 'set_max_fanout 2 [current_design]'; } > $(FLOW_DIR)/gate_rules.sdc
 	$(call gate_fault,rules,GATE_FUNC_SDC=$(FLOW_DIR)/gate_rules.sdc,design rules)
@@ -208,8 +210,7 @@ VIEWS_DIR := build/views
 VIEWS_WORK := build/views-work
 VIEWS_SESSIONS := func_ss func_ff shift_ss shift_ff
 VIEWS_ENV = VIEWS_WORK=$(VIEWS_WORK) VIEWS_THREADS=$(THREADS)
-# make views writes the views of 1.0 and, outside the ECO's copy, those of the ECO into build/eco/build/views.
-views: block-views $(if $(ECO_TREE),,eco-views)
+views: block-views
 
 block-views: finish pins
 	rm -f $(VIEWS_DIR)/README
@@ -306,116 +307,9 @@ keepout-fault: block-views
 	fi
 	grep 'views: FAIL  plb.lef .* keep-out' $(KEEPOUT_FAULT_DIR)/check.log
 
-# Functional ECO of release 1.1 on the routed layout of release 1.0
-# The patch applies to a copy of the RTL, the testbench and the design list in build/eco/src, whose other folders
-# link the project's own and whose build folder is build/eco/build. The ECO stage makes the same change at gate
-# level in the routed database of 1.0 (flow/eco_min_gap.tcl), and the patched RTL is synthesized only as the
-# reference of the equivalence checks. The stages and checks of 1.0 run on the ECO's layout as they are, and
-# 1.0's sources and scripts stay untouched.
-.PHONY: eco-source eco-bench eco-mutants eco-synth eco-layout eco-finish eco-checks eco-views-equal eco-views-equal-fault eco-ci
-ECO_PATCH := eco/min_gap.patch
-ECO_ROOT := build/eco/src
-ECO_BUILD := build/eco/build
-ECO_LINKS := Makefile constraints doc eco flow grade macros model runs scripts sim signoff tests tools
-ECO_STAGE = cd $(ECO_ROOT) && python3 scripts/stage.py
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -o finish -o place -o grade ECO_TREE=1
-ECO_LOGS := $(ECO_BUILD)/flow/logs
-
-# Copy and patch the sources
-eco-source:
-	rm -rf $(ECO_ROOT)
-	mkdir -p $(ECO_ROOT) $(ECO_LOGS)
-	cp -r rtl tb design.json $(ECO_ROOT)/
-	patch -p1 --quiet -d $(ECO_ROOT) < $(ECO_PATCH)
-	for item in $(ECO_LINKS); do ln -s $(CURDIR)/$$item $(ECO_ROOT)/$$item; done
-	ln -s "$$(realpath -m $(ECO_BUILD))" $(ECO_ROOT)/build
-	python3 scripts/eco_design.py $(ECO_ROOT) build/eco/design.json
-
-# Testbench, coverage and mutants on the patched RTL
-eco-bench: eco-source
-	signoff run signoff/plb_eco.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/eco-bench
-
-eco-mutants: eco-source
-	signoff run signoff/plb_eco.toml --only mutants -j $(THREADS) --out build/signoff/eco-mutants
-
-# Synthesis of the patched RTL
-eco-synth: eco-source grade
-	ln -sfn "$$(realpath -m $(GRADE_DIR))" $(ECO_BUILD)/grade
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o grade synth
-
-# Take the gate-level change into the routed layout of 1.0, place and route it
-eco-layout: eco-source grade finish
-	ln -sfn "$$(realpath -m $(GRADE_DIR))" $(ECO_BUILD)/grade
-	ln -sfn "$$(realpath -m $(FLOW_DIR))/8_finish.odb" $(ECO_BUILD)/flow/0_start.odb
-	$(ECO_STAGE) eco-layout --in flow/eco_patch.tcl flow/eco_min_gap.tcl $(FLOW_COMMON) build/flow/0_start.odb \
-	    --out build/flow/7_eco.odb build/flow/7_eco.def -- \
-	    bash -c '$(PLACE_AND_ROUTE) flow/eco_patch.tcl > build/flow/logs/7_eco.log 2>&1 || { tail -20 build/flow/logs/7_eco.log; exit 1; }'
-	grep '^flow:' $(ECO_LOGS)/7_eco.log | grep -v '^flow: chain'
-
-# Fill, final timing and GDS of the ECO, by the finishing stage of 1.0
-eco-finish: eco-layout
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) -o eco -o grade finish
-
-# Nets of the ECO's layout that differ from those of 1.0, by cause
-.PHONY: eco-nets
-eco-nets: eco-finish
-	python3 scripts/eco_net_changes.py $(FLOW_DIR)/final.def $(ECO_BUILD)/flow/final.def \
-	    --list $(ECO_BUILD)/flow/reports/eco_nets.txt
-
-# Own checks on the ECO's layout and the patched RTL
-eco-checks: eco-finish eco-synth block-views eco-nets
-	$(ECO_MAKE) gate check-clock clock-layers slvt pins views xcheck equivalence
-	CHECK_DEF=$(ECO_BUILD)/flow/final.def $(OPENROAD) flow/check_floorplan.tcl
-	STITCH_LOG=build/flow/logs/7_eco.log $(ECO_MAKE) scan-sim
-	$(MAKE) --no-print-directory -o block-views eco-views-equal eco-views-equal-fault
-
-# Hand-off views of the ECO
-.PHONY: eco-views
-eco-views: eco-finish
-	$(ECO_MAKE) views
-
-# Abstract and pin order of the ECO equal to those of 1.0
-ECO_VIEWS ?= $(ECO_BUILD)/views
-ECO_EQUAL_VIEWS := plb.lef plb_pins.csv
-eco-views-equal: block-views
-	for view in $(ECO_EQUAL_VIEWS); do \
-	    if cmp $(VIEWS_DIR)/$$view $(ECO_VIEWS)/$$view; then echo "eco: $$view equal to release 1.0"; \
-	    else echo "eco: FAIL  $$view differs from release 1.0"; exit 1; fi; \
-	done
-
-# Show the comparison failing on an abstract with the pin rx0_desc[3] moved by one track
-ECO_VIEWS_FAULT := $(ECO_BUILD)/views-fault
-eco-views-equal-fault: block-views
-	rm -rf $(ECO_VIEWS_FAULT) && mkdir -p $(ECO_VIEWS_FAULT)
-	cp $(ECO_BUILD)/views/plb_pins.csv $(ECO_VIEWS_FAULT)/
-	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && /RECT/ && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
-	    $(ECO_BUILD)/views/plb.lef > $(ECO_VIEWS_FAULT)/plb.lef
-	if $(MAKE) --no-print-directory -o block-views eco-views-equal ECO_VIEWS=$(ECO_VIEWS_FAULT) > $(ECO_VIEWS_FAULT)/check.log 2>&1; then \
-	    echo "eco-views-equal-fault: the comparison passed an abstract with rx0_desc[3] moved"; exit 1; \
-	fi
-	grep 'eco: FAIL' $(ECO_VIEWS_FAULT)/check.log
-
-# Synthesized netlist and routed layout of 1.0 equal to those of its release run (runs/release-1.0.sha256)
-.PHONY: release-1.0-equal release-1.0-equal-fault
-release-1.0-equal: finish
-	sha256sum --check runs/release-1.0.sha256
-
-# Show the comparison failing on a netlist with one cell renamed
-release-1.0-equal-fault: finish
-	mkdir -p build/release-fault/build/synth build/release-fault/build/flow
-	sed '0,/ _[0-9]*_ (/s// _renamed_ (/' $(SYNTH_DIR)/plb.v > build/release-fault/build/synth/plb.v
-	cp $(FLOW_DIR)/final.def build/release-fault/build/flow/final.def
-	if (cd build/release-fault && sha256sum --check --quiet $(CURDIR)/runs/release-1.0.sha256); then \
-	    echo "release-1.0-equal-fault: the comparison passed a changed netlist"; exit 1; \
-	fi
-
-# ECO in CI: patched testbench, layout through detailed routing, gate and equivalence
-eco-ci: eco-bench eco-finish eco-synth
-	$(ECO_MAKE) gate equivalence
-
 # Early sign-off of the constraints and taps on the placed layout
 early: place
-	signoff run signoff/plb.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
+	signoff run signoff/plb_1200.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
 # Protocol models, outside CI
 model:
@@ -430,18 +324,15 @@ model-test:
 
 # Testbench on the RTL, with the lock, design and coverage checks
 bench:
-	signoff run signoff/plb.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/plb_1200.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/plb.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+	signoff run signoff/plb_1200.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
-# Whole sign-off: both layouts to GDS, the own checks and the sign-off command on release 1.0 and on the ECO, with
-# a summary of what they found
+# Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
 # The command compares the main figures with runs/signoff.csv. After a change that moves them, make signoff-record
-# renews the file, and the commit that lands it says which change moved them. The two sign-off runs read the same
-# build and write to their own folders. They run one after the other, because their process trees peaked at
-# 20.4 and 21.4 GiB side by side on a machine of 47 GB (runs/signoff-full.rst), and each run's peak memory and
-# time go to build/signoff/NAME.memory.
+# renews the file, and the commit that lands it says which change moved them. The run's peak memory and time go
+# to build/signoff/NAME.memory.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_JOBS := 4
 define signoff_command
@@ -450,7 +341,7 @@ define signoff_command
 endef
 define signoff_summary
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence|eco|eco_net_changes): ' build/signoff/own_checks.log; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
 	  for run in $(1); do \
 	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
@@ -462,17 +353,15 @@ endef
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
-	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence eco-checks \
-	    release-1.0-equal release-1.0-equal-fault 2>&1 \
+	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 \
 	    | tee build/signoff/own_checks.log
 	status=0; \
-	$(call signoff_command,plb,full,$(1)) || status=1; \
-	$(call signoff_command,plb_eco,eco,$(1)) || status=1; \
-	$(call signoff_summary,full eco); \
+	$(call signoff_command,plb_1200,full,$(1)) || status=1; \
+	$(call signoff_summary,full); \
 	exit $$status
 endef
 
-# SIGNOFF_ARGS=--release makes its two runs the release bars of both configurations.
+# SIGNOFF_ARGS=--release makes the run the release bar.
 SIGNOFF_ARGS :=
 signoff:
 	$(call signoff_run,$(SIGNOFF_ARGS))
@@ -481,12 +370,11 @@ signoff:
 signoff-record:
 	$(call signoff_run,--record)
 
-# Release bars of both configurations on the build of make signoff, one after the other
+# Release bar on the build of make signoff
 signoff-release:
 	status=0; \
-	$(call signoff_command,plb,release-full,--release) || status=1; \
-	$(call signoff_command,plb_eco,release-eco,--release) || status=1; \
-	for run in release-full release-eco; do grep -h '^SIGNOFF' build/signoff/$$run.log; cat build/signoff/$$run.memory; done; \
+	$(call signoff_command,plb_1200,release-full,--release) || status=1; \
+	grep -h '^SIGNOFF' build/signoff/release-full.log; cat build/signoff/release-full.memory; \
 	exit $$status
 
 # Build folder outside the checkout
@@ -498,10 +386,29 @@ build-outside:
 	    echo "make: build/ lies inside the checkout; make it a link to an empty folder outside, for example ln -s \"\$$(mktemp -d)\" build"; \
 	    exit 1;; esac
 
+# Earlier releases, rebuilt from their release commits
+# A release is extracted into build/release-NAME/source, whose build/ links to build/release-NAME/build, and its own
+# make signoff runs there with an empty home folder, under the limits and scripts that it was released with.
+RELEASE_COMMIT_1.0 := 31c97b80eff605943785757efe6f7a23694ceed9
+RELEASE_COMMIT_1.1 := 774fefd1aacea26f0033d43cfa95287318912818
+RELEASE ?= 1.1
+RELEASE_DIR = $(shell realpath -m build)/release-$(RELEASE)
+.PHONY: release-rebuild
+release-rebuild: build-outside
+	test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-rebuild: no release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/source $(RELEASE_DIR)/build $(RELEASE_DIR)/home
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)/source
+	ln -s $(RELEASE_DIR)/build $(RELEASE_DIR)/source/build
+	cd $(RELEASE_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL HOME=$(RELEASE_DIR)/home \
+	    make --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1; status=$$?; \
+	    grep -h '^SIGNOFF' $(RELEASE_DIR)/build/signoff/*.log; echo "release-rebuild: $(RELEASE) ended with status $$status"; \
+	    exit $$status
+
 # Continuous integration
 test: model-test bench
 
-ci: build-outside test mutants flow equivalence early eco-ci
+ci: build-outside test mutants flow equivalence early
 
 clean:
 	rm -rf build/stamps build/grade build/synth build/flow build/signoff

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ring_clk",
@@ -65,7 +65,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets_min",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=min_gap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,9 +1,10 @@
 # Twinspot-PLB functional mode
 
 set_units -time ps -capacitance fF
+source constraints/plb_period.sdc
 
 # Core and ring clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -32,14 +32,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Crossings between core_clk and ring_clk
 # Bound the ring handshake both ways and drop its hold check, because the clocks are asynchronous and every
 # crossing goes through a two-flop synchronizer or carries data held stable for the whole handshake.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # Bound each reset input and drop its hold check, because it is asynchronous to both clocks and is released
 # through its own two-flop synchronizer (or straight, in test mode, while the clocks are held).
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -1,6 +1,7 @@
 # Twinspot-PLB scan shift mode
 
 set_units -time ps -capacitance fF
+source constraints/plb_period.sdc
 
 # Core and ring clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]

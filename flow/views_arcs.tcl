@@ -89,7 +89,8 @@ link_design plb_top
 # Constrain the top as the block is constrained
 # The clock ports get the block's driving cell and the outputs its load, and the derates are those that the chip
 # sets at this corner, so that only the model differs from the block's own session. The periods change no arrival.
-create_clock -name core_clk -period 909 [get_ports core_clk]
+source constraints/plb_period.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -133,7 +133,10 @@ proc copy_constraints {path {grade_file 0}} {
         # Sourced files
         if {$word eq "source"} {
             set target [lindex [regexp -inline {^\s*source\s+(\S+)\s*$} $line] 1]
-            if {[string match constraints/*.sdc $target]} {
+            if {$target eq "constraints/plb_period.sdc"} {
+                set pending {}
+                uplevel #0 [list source $target]
+            } elseif {[string match constraints/*.sdc $target]} {
                 lappend lines {*}$pending
                 set pending {}
                 copy_constraints $target
@@ -179,6 +182,9 @@ proc copy_constraints {path {grade_file 0}} {
         if {[string first "{*}" $line] >= 0} { set line [resolve_delay $line $path] }
         foreach name [lsort -decreasing [dict keys $object_lists]] {
             set line [string map [list "\$$name" [dict get $object_lists $name]] $line]
+        }
+        foreach name {core_period crossing_bound} {
+            if {[info exists ::$name]} { set line [string map [list "\$$name" [set ::$name]] $line] }
         }
         set bare [regsub -all {\[get_pins \{[^\}]*\}\]} $line {}]
         if {[string first "\$" $bare] >= 0 || [string first "{*}" $bare] >= 0} { refuse $path $line }

@@ -168,6 +168,7 @@ module plb #(
 
   logic                   engine_enable;
   logic [15:0]            window;
+  logic [15:0]            min_gap;
   logic                   move_valid;
   logic [11:0]            move_bucket;
   logic [5:0]             move_pool;
@@ -517,6 +518,7 @@ module plb #(
     .entry_bucket   (entry_bucket),
     .engine_enable  (engine_enable),
     .window         (window),
+    .min_gap        (min_gap),
     .move_valid     (move_valid),
     .move_bucket    (move_bucket),
     .move_pool      (move_pool),
@@ -558,6 +560,7 @@ module plb #(
     .ack_in_reset   (core_ack_in_reset),
     .engine_enable  (engine_enable),
     .window         (window),
+    .min_gap        (min_gap),
     .move_valid     (move_valid),
     .move_bucket    (move_bucket),
     .move_pool      (move_pool),

@@ -18,6 +18,7 @@ module plb_rebalance #(
   input  logic [31:0][11:0] entry_bucket,
   input  logic              engine_enable,
   input  logic [15:0]       window,
+  input  logic [15:0]       min_gap,
   input  logic              move_valid,
   input  logic [11:0]       move_bucket,
   input  logic [5:0]        move_pool,
@@ -191,9 +192,12 @@ module plb_rebalance #(
             state <= FIELD_DRAIN;
           end
         end
+        // Move only at a load gap of min_gap or more
+        // The gap is compared here, against the registered threshold, and not where it is formed, because the
+        // subtraction and a compare in one cycle would not meet the clock.
         FIELD_DRAIN: begin
           if (!fetch_valid && !field_valid && !candidate_valid) begin
-            state <= best_load != '0 ? INSTALL : CLEAR;
+            state <= best_load != '0 && threshold >= min_gap ? INSTALL : CLEAR;
           end
         end
         INSTALL: begin
@@ -635,6 +639,7 @@ module plb_rebalance #(
   // Check invariants
   sampled_pool_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) !sample_take || sample_pool[sample_lane] < 6'(POOLS));
   install_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !($past(install_valid) && !$past(install_ready)) || (install_valid && install_bucket == $past(install_bucket) && install_new == $past(install_new)));
+  install_meets_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0) !($past(state) == FIELD_DRAIN && state == INSTALL) || threshold >= $past(min_gap));
   install_changes_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0) state != OWNER_WRITE || install_old != install_new);
 
 endmodule

@@ -14,6 +14,7 @@ module plb_regs #(
   output logic        ack_in_reset,
   output logic        engine_enable,
   output logic [15:0] window,
+  output logic [15:0] min_gap,
   output logic        move_valid,
   output logic [11:0] move_bucket,
   output logic [5:0]  move_pool,
@@ -36,6 +37,7 @@ module plb_regs #(
   localparam logic [7:0] REG_MARKER_DROPS = 8'h06;
   localparam logic [7:0] REG_STATE = 8'h07;
   localparam logic [7:0] REG_POOLS = 8'h08;
+  localparam logic [7:0] REG_MIN_GAP = 8'h09;
 
   logic        req_sync;
   logic        access_pending;
@@ -88,6 +90,7 @@ module plb_regs #(
       move_bucket <= '0;
       move_pool <= '0;
       move_valid <= 1'b0;
+      min_gap <= '0;
     end else begin
       move_valid <= register_write && access_addr == REG_MOVE_POOL;
       if (register_write && access_addr == REG_CONTROL) begin
@@ -102,6 +105,9 @@ module plb_regs #(
       // Store a pool of 64 or more as 63 so that the engine refuses it
       if (register_write && access_addr == REG_MOVE_POOL) begin
         move_pool <= access_wdata[15:6] != '0 ? 6'h3F : access_wdata[5:0];
+      end
+      if (register_write && access_addr == REG_MIN_GAP) begin
+        min_gap <= access_wdata;
       end
     end
   end
@@ -129,6 +135,7 @@ module plb_regs #(
       REG_MARKER_DROPS: register_value = marker_drops;
       REG_STATE: register_value = {6'b0, pass_running, fill_done, 2'b0, live_count};
       REG_POOLS: register_value = 16'(POOLS);
+      REG_MIN_GAP: register_value = min_gap;
       default: register_value = '0;
     endcase
   end

@@ -1964,8 +1964,9 @@ module plb_tb;
     core_expect(MARKER_DROPS, 16'hFFFF, 16'h0000, "MARKER_DROPS");
     core_expect(STATE, 16'h033F, 16'h0100, "STATE");
     core_expect(POOLS_REG, 16'hFFFF, 16'(pools), "POOLS");
+    core_expect(MIN_GAP, 16'hFFFF, 16'h0000, "MIN_GAP");
     for (int i = 0; i < 4; i++) begin
-      address = (i == 0) ? 8'h09 : (i == 1) ? 8'h0F : (i == 2) ? 8'h80 : 8'hFF;
+      address = (i == 0) ? 8'h0A : (i == 1) ? 8'h0F : (i == 2) ? 8'h80 : 8'hFF;
       core_expect(address, 16'hFFFF, 16'h0000, $sformatf("core 0x%02h", address));
     end
 
@@ -1979,8 +1980,14 @@ module plb_tb;
     core_expect(WINDOW, 16'hFFFF, 16'h0203, "WINDOW");
     core_write(MOVE_BUCKET, 16'hFABC);
     core_expect(MOVE_BUCKET, 16'h0FFF, 16'h0ABC, "MOVE_BUCKET");
-    core_write(8'h09, 16'h5555);
-    core_expect(8'h09, 16'hFFFF, 16'h0000, "core 0x09 after a write");
+    core_write(MIN_GAP, 16'h5555);
+    core_expect(MIN_GAP, 16'hFFFF, 16'h5555, "MIN_GAP");
+    core_write(MIN_GAP, 16'hAAAA);
+    core_expect(MIN_GAP, 16'hFFFF, 16'hAAAA, "MIN_GAP");
+    core_write(MIN_GAP, 16'h0000);
+    core_expect(MIN_GAP, 16'hFFFF, 16'h0000, "MIN_GAP after clearing it");
+    core_write(8'h0A, 16'h5555);
+    core_expect(8'h0A, 16'hFFFF, 16'h0000, "core 0x0A after a write");
     core_write(MIGRATIONS, 16'h1234);
     core_expect(MIGRATIONS, 16'hFFFF, 16'h0000, "MIGRATIONS after a write");
     core_write(MARKER_DROPS, 16'h1234);
@@ -2837,6 +2844,221 @@ module plb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Minimum load gap
+
+  int gap_used [$];
+  int gap_buckets [$];
+
+  // One window of lane traffic and the pass after it
+  function automatic int gap_round();
+    return pools + 4101 + 4 * GAP_WINDOW * 100 / GAP_RATE + 400;
+  endfunction
+
+  // A pool that no earlier traffic or migration of the run has touched, and not pool 0
+  function automatic int fresh_pool();
+    int pool;
+    bit taken;
+    do begin
+      pool = $urandom_range(pools - 1, 1);
+      taken = 1'b0;
+      foreach (gap_used[i]) begin
+        taken |= gap_used[i] == pool;
+      end
+      for (int m = 0; m < migration_count; m++) begin
+        taken |= mig_old[m] == pool || mig_new[m] == pool;
+      end
+    end while (taken);
+    return pool;
+  endfunction
+
+  // Send every request to three buckets of one pool, so that a window's gap is its sample count
+  task automatic gap_traffic(int pool);
+    int bucket;
+    gap_used.push_back(pool);
+    gap_buckets.delete();
+    while (gap_buckets.size() < 3) begin
+      bucket = bucket_on_pool(pool);
+      if (!(bucket inside {gap_buckets})) begin
+        gap_buckets.push_back(bucket);
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_buckets(n, GAP_RATE, gap_buckets);
+    end
+    $display("test min_gap: traffic on buckets %0d, %0d and %0d of pool %0d", gap_buckets[0], gap_buckets[1],
+             gap_buckets[2], pool);
+  endtask
+
+  // Check that the next engine move takes a loaded bucket of the hot pool to pool 0
+  task automatic expect_gap_move(int prior, int hot_pool, string what);
+    wait_marker(prior, 4 * gap_round(), what);
+    if (markers_seen <= prior) begin
+      return;
+    end
+    for (int i = 0; i < 100 && !mig_bound[prior]; i++) begin
+      core_wait(10);
+    end
+    $display("test min_gap: %s moved bucket %0d from pool %0d to pool %0d", what, mig_bucket[prior], mig_old[prior],
+             mig_new[prior]);
+    if (mig_old[prior] != hot_pool) begin
+      fail($sformatf("%s: the move left pool %0d, all traffic is on pool %0d", what, mig_old[prior], hot_pool));
+    end else if (!mig_bound[prior]) begin
+      fail($sformatf("%s: no request of the moved bucket left on its new pool", what));
+    end else begin
+      if (!(mig_bucket[prior] inside {gap_buckets})) begin
+        fail($sformatf("%s: moved bucket %0d, which had no load", what, mig_bucket[prior]));
+      end
+      if (mig_new[prior] != 0) begin
+        fail($sformatf("%s: moved to pool %0d, the coldest pool is 0", what, mig_new[prior]));
+      end
+    end
+
+    // MIGRATIONS must follow the markers once the release is over
+    check_counters(what);
+  endtask
+
+  // A pass that decides while the write is on its way may still use the old value
+  task automatic write_gap_running(bit [15:0] value, string what);
+    int prior;
+    prior = markers_seen;
+    core_write(MIN_GAP, value);
+    core_expect(MIN_GAP, 16'hFFFF, value, "MIN_GAP");
+    core_wait(pools + 4101 + 1000);
+    $display("test min_gap: %0d moves after the write of MIN_GAP %0d", markers_seen - prior, value);
+    if (markers_seen - prior > 1) begin
+      fail($sformatf("%s: %0d moves after the write of MIN_GAP %0d, at most one pass can use the old value", what,
+                     markers_seen - prior, value));
+    end
+  endtask
+
+  // Passes go on but move nothing, as seen at the responders and in MIGRATIONS and STATE
+  task automatic expect_no_moves(int rounds, string what);
+    bit [15:0] value;
+    bit [15:0] held;
+    longint elapsed;
+    longint start;
+    int prior;
+    bit pass_seen;
+    check_counters(what);
+    wait_entries_free(2000, what, elapsed);
+    core_read(MIGRATIONS, held);
+    prior = markers_seen;
+    pass_seen = 1'b0;
+    start = cycle;
+    while (cycle - start < rounds * gap_round()) begin
+      core_read(STATE, value);
+      pass_seen |= value[9];
+      if (value[5:0] != 0) begin
+        fail($sformatf("%s: STATE reads %04h, %0d live redirect entries", what, value, value[5:0]));
+      end
+      core_wait(100);
+    end
+    if (markers_seen != prior) begin
+      fail($sformatf("%s: %0d markers in %0d cycles", what, markers_seen - prior, cycle - start));
+    end
+    core_expect(MIGRATIONS, 16'hFFFF, held, "MIGRATIONS with moves held off");
+    if (!pass_seen) begin
+      fail($sformatf("%s: STATE bit 9 never high, no pass ran", what));
+    end
+  endtask
+
+  task automatic test_min_gap();
+    int hot_pool;
+    int prior;
+    int bucket;
+    int target;
+    int below;
+
+    $display("test min_gap: reset value and access");
+    core_expect(MIN_GAP, 16'hFFFF, 16'h0000, "MIN_GAP after reset");
+    core_write(MIN_GAP, 16'hFFFF);
+    core_expect(MIN_GAP, 16'hFFFF, 16'hFFFF, "MIN_GAP");
+    core_write(MIN_GAP, 16'h5A5A);
+    core_expect(MIN_GAP, 16'hFFFF, 16'h5A5A, "MIN_GAP");
+    core_write(MIN_GAP, 16'hA5A5);
+    core_expect(MIN_GAP, 16'hFFFF, 16'hA5A5, "MIN_GAP");
+    core_write(MIN_GAP, 16'h0000);
+    core_expect(MIN_GAP, 16'hFFFF, 16'h0000, "MIN_GAP");
+
+    $display("test min_gap: engine moves at MIN_GAP 0, WINDOW %0d", GAP_WINDOW);
+    prebind = 1'b0;
+    engine(1'b0, GAP_WINDOW);
+    hot_pool = fresh_pool();
+    gap_traffic(hot_pool);
+    core_wait(gap_round());
+    prior = markers_seen;
+    core_write(CONTROL, 16'd1);
+    expect_gap_move(prior, hot_pool, "MIN_GAP 0");
+
+    $display("test min_gap: MIN_GAP %0d, one above the gap, written in mid-traffic", GAP_WINDOW + 1);
+    write_gap_running(16'(GAP_WINDOW + 1), "MIN_GAP above the gap");
+    hot_pool = fresh_pool();
+    gap_traffic(hot_pool);
+    expect_no_moves(4, "MIN_GAP above the gap");
+
+    $display("test min_gap: MIN_GAP %0d, equal to the gap", GAP_WINDOW);
+    prior = markers_seen;
+    core_write(MIN_GAP, 16'(GAP_WINDOW));
+    expect_gap_move(prior, hot_pool, "MIN_GAP equal to the gap");
+
+    below = $urandom_range(GAP_WINDOW - 1, 1);
+    $display("test min_gap: MIN_GAP %0d, below the gap", below);
+    write_gap_running(16'(GAP_WINDOW + 1), "MIN_GAP above the gap again");
+    hot_pool = fresh_pool();
+    gap_traffic(hot_pool);
+    expect_no_moves(2, "MIN_GAP above the gap again");
+    prior = markers_seen;
+    core_write(MIN_GAP, 16'(below));
+    expect_gap_move(prior, hot_pool, "MIN_GAP below the gap");
+
+    $display("test min_gap: commanded move at MIN_GAP 0xFFFF");
+    write_gap_running(16'hFFFF, "MIN_GAP 0xFFFF");
+    hot_pool = fresh_pool();
+    gap_traffic(hot_pool);
+    expect_no_moves(1, "MIN_GAP 0xFFFF");
+    prebind = 1'b1;
+    bucket = gap_buckets[$urandom_range(2)];
+    do begin
+      target = other_pool(hot_pool, 1'b1);
+    end while (target == 0);
+    prior = markers_seen;
+    command_move(bucket, target, 1'b1);
+
+    // Allow for a running pass, because the specification does not bound the start of a commanded move
+    wait_marker(prior, gap_round() + 2000, "commanded move at MIN_GAP 0xFFFF");
+    wait_returned(2000);
+    prebind = 1'b0;
+    expect_no_moves(1, "after the commanded move at MIN_GAP 0xFFFF");
+    core_expect(MOVE_STATUS, 16'h0007, 16'h0000, "MOVE_STATUS after the commanded move");
+    core_expect(MIN_GAP, 16'hFFFF, 16'hFFFF, "MIN_GAP after the commanded move");
+
+    // The moved bucket's samples now count towards its new pool, so the gap of every window stays below its samples
+    $display("test min_gap: MIN_GAP %0d with bucket %0d of the traffic moved to pool %0d", GAP_WINDOW, bucket, target);
+    core_write(MIN_GAP, 16'(GAP_WINDOW));
+    expect_no_moves(2, "MIN_GAP equal to the window after the commanded move");
+    prior = markers_seen;
+    core_write(MIN_GAP, 16'h0000);
+    expect_gap_move(prior, hot_pool, "MIN_GAP 0 after the commanded move");
+    if (markers_seen > prior && mig_bucket[prior] == bucket) begin
+      fail($sformatf("MIN_GAP 0 after the commanded move: moved bucket %0d, which pool %0d owns", bucket, target));
+    end
+
+    $display("test min_gap: core reset returns MIN_GAP to 0");
+    drain(3000, "before the core reset");
+    core_reset_pulse(20);
+    wait_lanes_ready();
+    core_expect(MIN_GAP, 16'hFFFF, 16'h0000, "MIN_GAP after the core reset");
+    core_expect(CONTROL, 16'hFFFF, 16'h0001, "CONTROL after the core reset");
+    gap_used.delete();
+    core_write(WINDOW, 16'(GAP_WINDOW));
+    hot_pool = fresh_pool();
+    prior = markers_seen;
+    gap_traffic(hot_pool);
+    expect_gap_move(prior, hot_pool, "MIN_GAP 0 after the core reset");
+    engine_off_and_settle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2966,6 +3188,7 @@ module plb_tb;
       "ring_reset": test_ring_reset();
       "resets_min": test_resets_min();
       "stalls": test_stalls();
+      "min_gap": test_min_gap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

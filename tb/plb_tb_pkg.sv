@@ -18,6 +18,8 @@ package plb_tb_pkg;
   localparam int LONG_WINDOW = 200;
   localparam int ENGINE_LIMIT = 30000;
   localparam int MOVE_WINDOW = 128;
+  localparam int GAP_WINDOW = 32;
+  localparam int GAP_RATE = 20;
 
   // Throughput requirement, stated at 32 pools
   localparam real REQUIRED_RATE = 3.6;
@@ -44,6 +46,7 @@ package plb_tb_pkg;
   localparam logic [7:0] MARKER_DROPS = 8'h06;
   localparam logic [7:0] STATE = 8'h07;
   localparam logic [7:0] POOLS_REG = 8'h08;
+  localparam logic [7:0] MIN_GAP = 8'h09;
 
   // Frame operations
   localparam logic [1:0] OP_READ = 2'b00;

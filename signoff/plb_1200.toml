@@ -1,6 +1,6 @@
-# Twinspot-PLB sign-off configuration
+# Twinspot-PLB sign-off configuration, 1.2 GHz grade
 
-include = "signoff/plb.limits.toml"
+include = "signoff/plb_1200.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -38,6 +38,24 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/parked_unsampled.patch"
+fails = "bench"
+
+# Faults of the minimum load gap
+# The mutant draw falls on none of its lines, so these four stand for it.
+[[fault]]
+patch = "tests/faults/min_gap_strict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_unread.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/min_gap_ignored.patch"
 fails = "bench"
 
 # Scan added after synthesis

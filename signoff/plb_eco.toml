@@ -1,144 +1,0 @@
-# Twinspot-PLB release 1.1: minimum load gap, as an ECO on the routed layout of release 1.0
-
-include = "signoff/plb.limits.toml"
-design = "build/eco/design.json"
-patience = 3
-
-[files]
-synth = "build/eco/build/synth/plb.v"
-def = "build/eco/build/flow/final.def"
-gds = "build/eco/build/flow/final.gds"
-
-# Start of the ECO: the routed layout of release 1.0
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# Size of the ECO, derived from the patch before the layout run (Minimum load gap ECO, section Size)
-[[goal]]
-figure = "cells_added"
-max = 150
-
-[[goal]]
-figure = "cells_removed"
-max = 30
-
-[[goal]]
-figure = "nets_rerouted"
-max = 270
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/plb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/plb_shift.sdc"]
-
-# Macros with our own behavioural models
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-# Mutants of the patch, on the patched copy of the RTL
-# The mutant draw of the command falls on no line of the patch, so these four stand for it.
-[[fault]]
-patch = "tests/faults/min_gap_strict.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/min_gap_unread.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/min_gap_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/min_gap_ignored.patch"
-fails = "bench"
-
-# Scan added after synthesis
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
-
-# Crossings between ring_clk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.req"]
-reason = "ring request of the four-phase handshake, two flops in the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack"]
-reason = "core acknowledge of the four-phase handshake, two flops in the ring domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.cmd_write", "u_ring.cmd_addr", "u_ring.cmd_wdata"]
-reason = "command held stable by the ring node while its request is high, captured after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.ack_rdata", "u_regs.ack_in_reset"]
-reason = "reply held stable by the core while its acknowledge is high, captured after the synchronized acknowledge"
-
-# Reset inputs
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the resets are held inactive while the chains shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset port feeds only its domain's two-flop synchronizer, which synchronizes assertion and release"
-
-# Port budgets in the other mode
-# The functional ports keep their functional budgets while shifting, and the scan ports get a third of
-# the core cycle in functional mode, where scan_en holds them off the chains.
-[[timing.port]]
-name = "rx*"
-modes = ["shift"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.32]
-
-[[timing.port]]
-name = "rsp*"
-modes = ["shift"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.3]
