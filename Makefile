@@ -155,7 +155,8 @@ gate-fault: gate
 	$(call gate_damage,open,routed nets)
 	$(call gate_damage,short,router violations)
 
-flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault block-views views-fault pins-fault keepout-fault
+flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault block-views views-fault pins-fault keepout-fault \
+    views-equal-1.0 views-equal-1.0-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
 # The simulator and the equivalence checker refuse paths through a symbolic link, and build/ may be one.
@@ -306,6 +307,33 @@ keepout-fault: block-views
 	    echo "keepout-fault: the check passed an abstract with a widened keep-out opening"; exit 1; \
 	fi
 	grep 'views: FAIL  plb.lef .* keep-out' $(KEEPOUT_FAULT_DIR)/check.log
+
+# Outline, pins and pin order equal to those of release 1.0, so that the chip's floorplan takes the block unchanged
+# The references in tests/cases/release-1.0 were written from the views of release 1.0 by scripts/abstract_pins.py
+# and flow/pin_order.tcl. Their first line names the source, and the comparison skips it.
+RELEASE_1_0_VIEWS := tests/cases/release-1.0
+.PHONY: views-equal-1.0 views-equal-1.0-fault
+views-equal-1.0: block-views
+	python3 scripts/views_equal.py $(RELEASE_1_0_VIEWS) $(VIEWS_DIR)
+
+# Show the comparison failing on an abstract with the pin rx0_desc[3] moved by one track, and on a pin order with
+# two rows swapped
+VIEWS_EQUAL_FAULT := $(VIEWS_WORK)/equal-fault
+views-equal-1.0-fault: block-views
+	rm -rf $(VIEWS_EQUAL_FAULT) && mkdir -p $(VIEWS_EQUAL_FAULT)/moved $(VIEWS_EQUAL_FAULT)/swapped
+	cp $(VIEWS_DIR)/plb_pins.csv $(VIEWS_EQUAL_FAULT)/moved/
+	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && /RECT/ && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
+	    $(VIEWS_DIR)/plb.lef > $(VIEWS_EQUAL_FAULT)/moved/plb.lef
+	! cmp -s $(VIEWS_DIR)/plb.lef $(VIEWS_EQUAL_FAULT)/moved/plb.lef
+	if python3 scripts/views_equal.py $(RELEASE_1_0_VIEWS) $(VIEWS_EQUAL_FAULT)/moved > $(VIEWS_EQUAL_FAULT)/moved.log; then \
+	    echo "views-equal-1.0-fault: the comparison passed an abstract with rx0_desc[3] moved"; exit 1; fi
+	grep 'views: FAIL  plb.lef' $(VIEWS_EQUAL_FAULT)/moved.log
+	cp $(VIEWS_DIR)/plb.lef $(VIEWS_EQUAL_FAULT)/swapped/
+	sed '3{h;d};4{G}' $(VIEWS_DIR)/plb_pins.csv > $(VIEWS_EQUAL_FAULT)/swapped/plb_pins.csv
+	! cmp -s $(VIEWS_DIR)/plb_pins.csv $(VIEWS_EQUAL_FAULT)/swapped/plb_pins.csv
+	if python3 scripts/views_equal.py $(RELEASE_1_0_VIEWS) $(VIEWS_EQUAL_FAULT)/swapped > $(VIEWS_EQUAL_FAULT)/swapped.log; then \
+	    echo "views-equal-1.0-fault: the comparison passed a pin order with two rows swapped"; exit 1; fi
+	grep 'views: FAIL  plb_pins.csv' $(VIEWS_EQUAL_FAULT)/swapped.log
 
 # Early sign-off of the constraints and taps on the placed layout
 early: place
