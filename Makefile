@@ -322,7 +322,7 @@ VIEWS_EQUAL_FAULT := $(VIEWS_WORK)/equal-fault
 views-equal-1.0-fault: block-views
 	rm -rf $(VIEWS_EQUAL_FAULT) && mkdir -p $(VIEWS_EQUAL_FAULT)/moved $(VIEWS_EQUAL_FAULT)/swapped
 	cp $(VIEWS_DIR)/plb_pins.csv $(VIEWS_EQUAL_FAULT)/moved/
-	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && /RECT/ && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
+	awk '/^  PIN rx0_desc\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$3 += 0.144; $$5 += 0.144; done = 1 } { print }' \
 	    $(VIEWS_DIR)/plb.lef > $(VIEWS_EQUAL_FAULT)/moved/plb.lef
 	! cmp -s $(VIEWS_DIR)/plb.lef $(VIEWS_EQUAL_FAULT)/moved/plb.lef
 	if python3 scripts/views_equal.py $(RELEASE_1_0_VIEWS) $(VIEWS_EQUAL_FAULT)/moved > $(VIEWS_EQUAL_FAULT)/moved.log; then \
