@@ -58,7 +58,8 @@ their clock. Every output is driven from a flip-flop.
      - in
      - 1
      - \-
-     - Core clock, 1.1 GHz (909 ps).
+     - Core clock, 1.2 GHz (833 ps). Release 1.0 and 1.1 ran it at
+       1.1 GHz (909 ps), with the same cycle behaviour.
    * - ``core_rst_n``
      - in
      - 1
@@ -224,8 +225,8 @@ request or marker, uses one credit, and the block never sends with a count of
 zero. Each cycle with ``rspN_credit`` high returns one credit. The count never
 rises above 16, so a return beyond that is ignored. The block registers each
 return at the port, so a credit returned in cycle t is counted from cycle
-t + 2, and a responder that had no credits sees its next transfer with
-``rspN_valid`` high in cycle t + 3 at the earliest. The responder must return
+t + 2. A responder that had no credits and holds a waiting request or
+marker makes exactly one transfer, with ``rspN_valid`` high, in cycle t + 3. The responder must return
 the credit of a marker on ``rspN_credit`` like any other, separately from the
 marker return.
 
