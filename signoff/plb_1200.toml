@@ -58,6 +58,13 @@ fails = "bench"
 patch = "tests/faults/min_gap_ignored.patch"
 fails = "bench"
 
+# Installs that land while a lane waits in L3 behind a full L4
+[[extra_bench]]
+top = "plb_install_tb"
+files = ["tb/plb_tb_pkg.sv", "tests/bench/plb_install_tb.sv"]
+plusargs = ["+lane=0", "+lane=3 +seed=2", "+lane=1 +seed=3"]
+timescale = "1ns/1ps"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
