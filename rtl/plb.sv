@@ -101,6 +101,8 @@ module plb #(
   logic [3:0][63:0]       rx_desc;
   logic [3:0]             rx_ready;
 
+  logic [3:0][11:0]       match_next;
+  logic [3:0]             match_hold;
   logic [3:0][11:0]       match_bucket;
   logic [3:0]             match_hit;
   logic [3:0]             match_park;
@@ -231,6 +233,8 @@ module plb #(
     .rx_valid         (rx_valid[0]),
     .rx_desc          (rx_desc[0]),
     .rx_ready         (rx_ready[0]),
+    .match_next       (match_next[0]),
+    .match_hold       (match_hold[0]),
     .match_bucket     (match_bucket[0]),
     .match_hit        (match_hit[0]),
     .match_park       (match_park[0]),
@@ -272,6 +276,8 @@ module plb #(
     .rx_valid         (rx_valid[1]),
     .rx_desc          (rx_desc[1]),
     .rx_ready         (rx_ready[1]),
+    .match_next       (match_next[1]),
+    .match_hold       (match_hold[1]),
     .match_bucket     (match_bucket[1]),
     .match_hit        (match_hit[1]),
     .match_park       (match_park[1]),
@@ -313,6 +319,8 @@ module plb #(
     .rx_valid         (rx_valid[2]),
     .rx_desc          (rx_desc[2]),
     .rx_ready         (rx_ready[2]),
+    .match_next       (match_next[2]),
+    .match_hold       (match_hold[2]),
     .match_bucket     (match_bucket[2]),
     .match_hit        (match_hit[2]),
     .match_park       (match_park[2]),
@@ -354,6 +362,8 @@ module plb #(
     .rx_valid         (rx_valid[3]),
     .rx_desc          (rx_desc[3]),
     .rx_ready         (rx_ready[3]),
+    .match_next       (match_next[3]),
+    .match_hold       (match_hold[3]),
     .match_bucket     (match_bucket[3]),
     .match_hit        (match_hit[3]),
     .match_park       (match_park[3]),
@@ -390,6 +400,8 @@ module plb #(
     .clk              (core_clk),
     .rst              (rst),
     .tables_filled    (fill_done),
+    .match_next       (match_next),
+    .match_hold       (match_hold),
     .match_bucket     (match_bucket),
     .match_hit        (match_hit),
     .match_park       (match_park),

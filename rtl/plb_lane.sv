@@ -14,6 +14,8 @@ module plb_lane #(
   output logic        rx_ready,
 
   // redirect match
+  output logic [11:0] match_next,
+  output logic        match_hold,
   output logic [11:0] match_bucket,
   input  logic        match_hit,
   input  logic        match_park,
@@ -192,6 +194,8 @@ module plb_lane #(
   );
 
   // L3 resolve against the redirect table
+  assign match_next = l1_bucket;
+  assign match_hold = l3_stall;
   assign match_bucket = l2_bucket;
 
   always_comb begin

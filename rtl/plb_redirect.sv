@@ -6,6 +6,8 @@ module plb_redirect (
   input  logic                   tables_filled,
 
   // lane match ports
+  input  logic [3:0][11:0]       match_next,
+  input  logic [3:0]             match_hold,
   input  logic [3:0][11:0]       match_bucket,
   output logic [3:0]             match_hit,
   output logic [3:0]             match_park,
@@ -70,6 +72,7 @@ module plb_redirect (
   logic                   active_valid;
   logic                   active_release;
   logic [4:0]             active_index;
+  logic [31:0]            active_select;
   logic [11:0]            active_bucket;
   logic [5:0]             active_old;
   logic [5:0]             active_new;
@@ -82,6 +85,7 @@ module plb_redirect (
   logic [3:0]             drops;
   logic [5:0]             drop_backlog;
   logic                   release_end;
+  logic                   installed;
 
   // park buffers
   logic [3:0][8:0]        park_count;
@@ -102,19 +106,47 @@ module plb_redirect (
   logic [3:0]             writeback_busy;
   logic [3:0][31:0]       writeback_entry;
 
+  // match
+  logic [3:0][11:0]       compare_bucket;
   logic [3:0][31:0]       hit;
+  logic [3:0][31:0]       registered_hit;
+  logic [3:0][31:0]       live_hit;
+  logic [3:0]             bypass_hit;
+  logic [3:0][31:0]       resolve_hit;
+  logic [3:0]             active_hit;
 
-  // Match every lane against every live entry
+  // Compare the bucket that L3 holds after the edge
+  // A request waiting in L3 is compared again at every edge, so an install or a free during its
+  // wait reaches it.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      match_pool[l] = 6'd0;
+      compare_bucket[l] = match_hold[l] ? match_bucket[l] : match_next[l];
       for (int e = 0; e < 32; e++) begin
-        hit[l][e] = entry_live[e] && (entry_bucket[e] == match_bucket[l]);
-        match_pool[l] = match_pool[l] | (hit[l][e] ? entry_new[e] : 6'd0);
+        hit[l][e] = entry_live[e] && (entry_bucket[e] == compare_bucket[l]);
       end
-      match_hit[l] = (hit[l] != 32'd0);
-      match_park[l] = active_valid && !active_release && (match_bucket[l] == active_bucket);
-      match_release[l] = active_valid && active_release && (match_bucket[l] == active_bucket);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    registered_hit <= hit;
+  end
+
+  // Resolve in L3 from the registered hit
+  // An entry freed at the last edge is masked by its liveness, and the entry installed at that
+  // edge comes from a bypass compare with the install.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      live_hit[l] = registered_hit[l] & entry_live;
+      bypass_hit[l] = installed && (match_bucket[l] == active_bucket);
+      resolve_hit[l] = live_hit[l] | (bypass_hit[l] ? active_select : 32'd0);
+      match_hit[l] = (resolve_hit[l] != 32'd0);
+      match_pool[l] = bypass_hit[l] ? active_new : 6'd0;
+      for (int e = 0; e < 32; e++) begin
+        match_pool[l] = match_pool[l] | (live_hit[l][e] ? entry_new[e] : 6'd0);
+      end
+      active_hit[l] = ((resolve_hit[l] & active_select) != 32'd0);
+      match_park[l] = active_valid && !active_release && active_hit[l];
+      match_release[l] = active_valid && active_release && active_hit[l];
     end
   end
 
@@ -180,8 +212,10 @@ module plb_redirect (
       marker_sent <= 1'b0;
       drained <= 1'b0;
       migration_done <= 1'b0;
+      installed <= 1'b0;
     end else begin
       migration_done <= release_end;
+      installed <= install;
       if (install) begin
         active_valid <= 1'b1;
         active_release <= 1'b0;
@@ -209,6 +243,7 @@ module plb_redirect (
       active_bucket <= install_bucket;
       active_old <= install_old;
       active_new <= install_new;
+      active_select <= install_select;
       for (int e = 0; e < 32; e++) begin
         if (install_select[e]) begin
           active_index <= 5'(e);
