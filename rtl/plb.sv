@@ -103,6 +103,7 @@ module plb #(
 
   logic [3:0][11:0]       match_next;
   logic [3:0]             match_hold;
+  logic [3:0]             match_valid;
   logic [3:0][11:0]       match_bucket;
   logic [3:0]             match_hit;
   logic [3:0]             match_park;
@@ -235,6 +236,7 @@ module plb #(
     .rx_ready         (rx_ready[0]),
     .match_next       (match_next[0]),
     .match_hold       (match_hold[0]),
+    .match_valid      (match_valid[0]),
     .match_bucket     (match_bucket[0]),
     .match_hit        (match_hit[0]),
     .match_park       (match_park[0]),
@@ -278,6 +280,7 @@ module plb #(
     .rx_ready         (rx_ready[1]),
     .match_next       (match_next[1]),
     .match_hold       (match_hold[1]),
+    .match_valid      (match_valid[1]),
     .match_bucket     (match_bucket[1]),
     .match_hit        (match_hit[1]),
     .match_park       (match_park[1]),
@@ -321,6 +324,7 @@ module plb #(
     .rx_ready         (rx_ready[2]),
     .match_next       (match_next[2]),
     .match_hold       (match_hold[2]),
+    .match_valid      (match_valid[2]),
     .match_bucket     (match_bucket[2]),
     .match_hit        (match_hit[2]),
     .match_park       (match_park[2]),
@@ -364,6 +368,7 @@ module plb #(
     .rx_ready         (rx_ready[3]),
     .match_next       (match_next[3]),
     .match_hold       (match_hold[3]),
+    .match_valid      (match_valid[3]),
     .match_bucket     (match_bucket[3]),
     .match_hit        (match_hit[3]),
     .match_park       (match_park[3]),
@@ -402,6 +407,7 @@ module plb #(
     .tables_filled    (fill_done),
     .match_next       (match_next),
     .match_hold       (match_hold),
+    .match_valid      (match_valid),
     .match_bucket     (match_bucket),
     .match_hit        (match_hit),
     .match_park       (match_park),

@@ -16,6 +16,7 @@ module plb_lane #(
   // redirect match
   output logic [11:0] match_next,
   output logic        match_hold,
+  output logic        match_valid,
   output logic [11:0] match_bucket,
   input  logic        match_hit,
   input  logic        match_park,
@@ -196,6 +197,7 @@ module plb_lane #(
   // L3 resolve against the redirect table
   assign match_next = l1_bucket;
   assign match_hold = l3_stall;
+  assign match_valid = l2_valid;
   assign match_bucket = l2_bucket;
 
   always_comb begin

@@ -8,6 +8,7 @@ module plb_redirect (
   // lane match ports
   input  logic [3:0][11:0]       match_next,
   input  logic [3:0]             match_hold,
+  input  logic [3:0]             match_valid,
   input  logic [3:0][11:0]       match_bucket,
   output logic [3:0]             match_hit,
   output logic [3:0]             match_park,
@@ -431,12 +432,39 @@ module plb_redirect (
     end
   end
 
+  // Full compare against the current entries, for the checks
+  function automatic logic [31:0] full_hit(input logic [11:0] bucket);
+    for (int e = 0; e < 32; e++) begin
+      full_hit[e] = entry_live[e] && (entry_bucket[e] == bucket);
+    end
+  endfunction
+
+  function automatic logic [8:0] full_match(input logic [11:0] bucket);
+    logic [31:0] select;
+    logic [5:0]  pool;
+    select = full_hit(bucket);
+    pool = 6'd0;
+    for (int e = 0; e < 32; e++) begin
+      pool = pool | (select[e] ? entry_new[e] : 6'd0);
+    end
+    full_match = {select != 32'd0, pool,
+                  active_valid && !active_release && (bucket == active_bucket),
+                  active_valid && active_release && (bucket == active_bucket)};
+  endfunction
+
   // Invariants
   for (genvar l = 0; l < 4; l++) begin : g_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[l] & (hit[l] - 32'd1)) == 32'd0)
       else $error("bucket matches two live entries");
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !park_taken[l] || active_valid)
       else $error("park write without a migration");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                     !match_valid[l] || (resolve_hit[l] == full_hit(match_bucket[l])))
+      else $error("L3 hit set differs from a full compare");
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                     !match_valid[l] || ({match_hit[l], match_pool[l], match_park[l], match_release[l]}
+                                         == full_match(match_bucket[l])))
+      else $error("L3 destination differs from a full compare");
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !active_valid || entry_live[active_index])
