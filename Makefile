@@ -194,6 +194,19 @@ xcheck-fault:
 	SIMULATE_XCHECK='$(SIMULATE_XCHECK)' tests/xcheck/xcheck.sh $(CHECKS_DIR)/xcheck-fault $(CHECKS_DIR)/xcheck-fault/source; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "xcheck-fault: expected a failed check, got status $$status"; exit 1; fi
 
+# Installs that land while a lane waits in L3 behind a full L4, on the RTL
+.PHONY: install-bench install-bench-fault
+install-bench:
+	tests/bench/install_bench.sh $(CHECKS_DIR)/install
+
+# Show the install bench failing on the RTL with the L3 hit held while the request waits
+install-bench-fault:
+	rm -rf $(CHECKS_DIR)/install-fault && mkdir -p $(CHECKS_DIR)/install-fault/source
+	cp -r rtl design.json $(CHECKS_DIR)/install-fault/source/
+	patch -p1 --quiet -d $(CHECKS_DIR)/install-fault/source < tests/faults/hit_not_refreshed.patch
+	tests/bench/install_bench.sh $(CHECKS_DIR)/install-fault $(CHECKS_DIR)/install-fault/source; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "install-bench-fault: expected a failed run, got status $$status"; exit 1; fi
+
 # Final netlist proved equal to the RTL
 .PHONY: equivalence equivalence-fault
 equivalence: finish
@@ -369,7 +382,7 @@ define signoff_command
 endef
 define signoff_summary
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|equivalence): ' build/signoff/own_checks.log; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|install|equivalence): ' build/signoff/own_checks.log; \
 	  for run in $(1); do \
 	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
@@ -381,7 +394,8 @@ endef
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
-	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault equivalence 2>&1 \
+	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench \
+	    install-bench-fault equivalence 2>&1 \
 	    | tee build/signoff/own_checks.log
 	status=0; \
 	$(call signoff_command,plb_1200,full,$(1)) || status=1; \
@@ -436,7 +450,7 @@ release-rebuild: build-outside
 # Continuous integration
 test: model-test bench
 
-ci: build-outside test mutants flow equivalence early
+ci: build-outside test install-bench install-bench-fault mutants flow equivalence early
 
 clean:
 	rm -rf build/stamps build/grade build/synth build/flow build/signoff
