@@ -27,13 +27,15 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack global
 
-# Repair on the global routes
+# Repair setup on the global routes
+# Hold waits for the extracted wires of the routed repair stage: global routes put the leaves of the east edge
+# later at FF than the routed tree does, and hold buffers added here stood on port paths with 50 ps of hold to
+# spare at sign-off and little setup.
 global_route -start_incremental
 free_test_inputs
 repair_design_rules $repair_slew_margin $repair_cap_margin
 hold_test_inputs
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
