@@ -113,7 +113,6 @@ module plb_redirect (
   logic [3:0][31:0]       registered_hit;
   logic [3:0][31:0]       live_hit;
   logic [3:0]             bypass_hit;
-  logic [3:0][31:0]       resolve_hit;
   logic [3:0]             active_hit;
 
   // Compare the bucket that L3 holds after the edge
@@ -133,19 +132,19 @@ module plb_redirect (
   end
 
   // Resolve in L3 from the registered hit
-  // An entry freed at the last edge is masked by its liveness, and the entry installed at that
-  // edge comes from a bypass compare with the install.
+  // An entry freed at the last edge is masked by its liveness. The entry installed at that edge
+  // is the active one in PARK, and its bypass compare joins after the OR trees to keep it off
+  // their path.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       live_hit[l] = registered_hit[l] & entry_live;
       bypass_hit[l] = installed && (match_bucket[l] == active_bucket);
-      resolve_hit[l] = live_hit[l] | (bypass_hit[l] ? active_select : 32'd0);
-      match_hit[l] = (resolve_hit[l] != 32'd0);
+      match_hit[l] = (live_hit[l] != 32'd0) || bypass_hit[l];
       match_pool[l] = bypass_hit[l] ? active_new : 6'd0;
       for (int e = 0; e < 32; e++) begin
         match_pool[l] = match_pool[l] | (live_hit[l][e] ? entry_new[e] : 6'd0);
       end
-      active_hit[l] = ((resolve_hit[l] & active_select) != 32'd0);
+      active_hit[l] = ((live_hit[l] & active_select) != 32'd0) || bypass_hit[l];
       match_park[l] = active_valid && !active_release && active_hit[l];
       match_release[l] = active_valid && active_release && active_hit[l];
     end
@@ -459,7 +458,8 @@ module plb_redirect (
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !park_taken[l] || active_valid)
       else $error("park write without a migration");
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                     !match_valid[l] || (resolve_hit[l] == full_hit(match_bucket[l])))
+                     !match_valid[l] || ((live_hit[l] | (bypass_hit[l] ? active_select : 32'd0))
+                                         == full_hit(match_bucket[l])))
       else $error("L3 hit set differs from a full compare");
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      !match_valid[l] || ({match_hit[l], match_pool[l], match_park[l], match_release[l]}
