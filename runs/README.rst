@@ -440,6 +440,72 @@ give hold at FF.
      - 0
      - 13,187
      - `signoff-full <signoff-full.rst>`_
+   * - ``r2-trial-1``
+     - 40
+     - GDS, 1.1 RTL at 833 ps
+     - 87,077
+     - 38.7
+     - 0.0
+     - 23.6
+     - 3
+     - 0
+     - 13,273
+     - `trial-1200 <trial-1200.rst>`_
+   * - ``r2-l3-1``
+     - 40
+     - GDS, L3 split
+     - 92,573
+     - 12.2
+     - 0.0
+     - 19.2
+     - 1
+     - 0
+     - 13,948
+     - `trial-1200 <trial-1200.rst>`_
+   * - ``r2-hold-1``
+     - 40
+     - GDS, hold after routing
+     - 91,039
+     - 18.6
+     - 0.0
+     - 4.1
+     - 1
+     - 0
+     - 13,815
+     - `trial-1200 <trial-1200.rst>`_
+   * - ``r2-tree-1``
+     - 40
+     - GDS, routed tree repair (undone)
+     - 91,039
+     - 18.6
+     - 0.0
+     - 4.1
+     - 1
+     - 0
+     - 13,815
+     - `trial-1200 <trial-1200.rst>`_
+   * - ``r2-leaf-1``
+     - 40
+     - GDS, sink clusters of 30 um
+     - 91,071
+     - 28.2
+     - 0.0
+     - 12.0
+     - not read
+     - 0
+     - 13,791
+     - `trial-1200 <trial-1200.rst>`_
+   * - ``r2-final``
+     - 40
+     - GDS, release 2.0 layout
+     - 87,914
+     - 56.6
+     - 0.0
+     - 25.2
+     - 3
+     - 0
+     - 13,301
+     - `trial-1200 <trial-1200.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
@@ -447,4 +513,6 @@ violations at the end of its run. The rows of ``signoff-3`` and ``signoff-4``
 were read again from their logs for this column. Rows ``chain-leaf``,
 ``credit-reg`` and ``eco-1`` to ``eco-4`` give the flow's own final timing
 (``eco-1`` before fill). The ECO routes incrementally, without a global
-overflow count.
+overflow count. Rows from ``r2-trial-1`` on are runs of release 2.0 at 833 ps
+and give the flow's own final timing, and those of its sign-off runs the
+command's.
