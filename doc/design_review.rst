@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets. A
 second review of the plan added cases S1 to S5. The change of release 1.1,
 the ``MIN_GAP`` register, was reviewed from the interface and the change
-alone, before its patch was written, and added cases G1 to G8. Each row gives the failing
+alone, before its patch was written, and added cases G1 to G8. The plan of
+release 2.0, the 1.2 GHz grade, was reviewed from the requirements, the plan,
+the limits of the new grade, the fixed testbench and the released project,
+and added cases H1 to H5. Each row gives the failing
 case, its severity, the fix that the plan now carries, and the test or run
 that covers it. Testbench runs are named by their plusargs (tb/README.rst).
 Murphi models are in model/protocol.
@@ -210,3 +213,62 @@ Murphi models are in model/protocol.
      - Both facts are stated, so that a test does not expect 2 to stop a
        gap of 1.
      - Reference model test of gaps 0, 1 and 2.
+   * - H1
+     - A lane-0 request for bucket B waits in L3 behind a full L4 with no hit
+       registered, and at the next edge the engine installs B in ``PARK``. A
+       hit taken once from L1's bucket, with a bypass for the first edge
+       only, resolves the request to the old pool from the table, and it
+       leaves after the marker. After a long stall a stale hit can name an
+       entry that was freed and reused for another bucket.
+     - high
+     - While L3 cannot advance, the compare takes L3's own bucket, so a
+       waiting request gets a fresh hit at every edge, and the bypass covers
+       the install of each edge that it spends in L3.
+     - Extra testbench ``plb_install_tb`` (installs landing on every cycle
+       of a stall with L4 full); the RTL assertions of H5; planted fault
+       ``tests/faults/hit_not_refreshed.patch``.
+   * - H2
+     - Once the testbench and limits of 2.0 are fixed, the 1.0
+       configuration runs the 1.1 testbench on 1.0 RTL and fails the
+       ``MIN_GAP`` read-back, the ECO patch no longer applies, and an old
+       release commit checked out beside the fixed set fails its comparison.
+     - high
+     - The first change of 2.0 takes in the fixed files, merges ``MIN_GAP``
+       and drops the 1.0 and 1.1 configurations, the ECO stage and the 1.0
+       rebuild check from ``make ci`` and ``make signoff``. Old releases are
+       rebuilt from their commits in a folder of their own
+       (``make release-rebuild``), with their own limits.
+     - CI of the first 2.0 landing; run ``release-1.1`` (runs/README.rst).
+   * - H3
+     - The constraints keep a 909 ps period and 900 ps crossing bounds, and
+       the design list 0.909 ns, so the period and crossing limits fail, and
+       the flow's planted slack fault, which edited ``-period 909``, matches
+       nothing.
+     - high
+     - The period is set once, in ``design.json``. The constraints read it
+       there (``constraints/plb_period.sdc``) and bound crossings and resets
+       at the period rounded down to 100 ps, 800 ps. The view scripts and
+       the planted slack fault take the period from the same file.
+     - ``signoff run --early`` and the lock, design and bench checks in CI;
+       ``make gate-fault`` (setup at SS fails at 703 ps).
+   * - H4
+     - The interface said a returned credit allows a transfer at t + 3 at
+       the earliest, so a design that registers the credit decision a cycle
+       later passes the text and fails the fixed testbench.
+     - medium
+     - The credit decision stays computed ahead from registered counts, and
+       the interface says exactly t + 3.
+     - Run ``test=stalls``; planted fault
+       ``tests/faults/credit_unregistered.patch`` on the 2.0 RTL.
+   * - H5
+     - Entry i is freed at the edge that ends the last table write while a
+       request for its bucket moves into L3 with hit bit i. The design takes
+       the new table value, but an assertion that the registered hit equals a
+       full compare fires.
+     - medium
+     - The assertions compare the resolved destination (pool, park or wait
+       for release), and the hit set after masking each entry by its current
+       liveness and adding the bypass, with a full compare against the
+       current entries.
+     - Runs ``test=migrate`` with traffic during write-back, with the
+       assertions on; planted fault ``tests/faults/hit_unmasked.patch``.

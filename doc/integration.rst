@@ -20,7 +20,7 @@ index belongs to one port, so a receive pipeline that sends every request of
 its port on its own lane meets this rule.
 
 ``rxN_ready`` comes from a flop and does not look at ``rxN_valid``. The lane
-timing budget is 320 ps of the 909 ps cycle outside the block, for the
+timing budget is 320 ps of the 833 ps cycle outside the block, for the
 request inputs and for ``rxN_ready``.
 
 Responder pipelines
@@ -38,7 +38,7 @@ that treats the marker return as the credit of the marker loses one credit per
 migration and will stop once its credits are gone.
 
 The east edge budgets are 450 ps for the outputs and 480 ps for the credit and
-marker returns, of the 909 ps cycle.
+marker returns, of the 833 ps cycle.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -208,6 +208,35 @@ standalone constraints are also unchanged.
 
 The views of 1.1 pass the same checks as those of 1.0, with the same open
 item on the ring outputs' model arcs (see Timing models).
+
+Release 2.0
+-----------
+
+Release 2.0 runs the core clock at 1.2 GHz (833 ps) in place of 1.1 GHz, with
+the function and the cycle behaviour of release 1.1, as a new layout in the
+same outline. What you must change for 2.0:
+
+* The chip's clock: ``core_clk`` at 833 ps, with the same 27 ps of setup and
+  8 ps of hold uncertainty. The ring clock and the scan shift clock stay.
+* The neighbours' timing: the port budgets outside the block stay 320 ps on
+  the lanes, 450 ps on the responder outputs and 480 ps on the credit and
+  marker returns, now of an 833 ps cycle. The crossings and the reset inputs
+  are bounded at 800 ps inside the block.
+* Every view that carries the netlist or its timing: ``plb.gds``,
+  ``plb.def``, ``plb.v``, the SPEF files, the timing models and the
+  standalone SDC of each mode and corner, which ``make views`` writes into
+  ``build/views``.
+* The supply plan: the block draws more on the workload than 1.1 (README,
+  Targets and results), and the SRAM power that the IR-drop analysis assumes
+  is 3.3 mW per 256x128, 2.2 mW per 256x64 and 1.65 mW per 128x64.
+
+What you must not change: the outline, every pin of ``plb.lef`` and the pin
+order ``plb_pins.csv`` are those of release 1.0, which ``make
+views-equal-1.0`` checks (and ``make views-equal-1.0-fault`` shows failing on
+an abstract with one pin moved by a track and on a pin order with two rows
+swapped). The abstract's obstructions may differ, since the block is routed
+anew. The port list, the registers (``MIN_GAP`` included), the modes and the
+rules for the neighbours above are those of release 1.1.
 
 Hand-off views
 --------------

@@ -7,8 +7,9 @@ initiator key onto one of 4,096 buckets, looks up the pool that owns the
 bucket, and queues the request for one of eight responder pipelines. A
 rebalance engine moves hot buckets to cold pools one at a time, and a redirect
 table with park buffers keeps every initiator's requests in order while a
-bucket moves. The block is one level, ``plb``, built flat on ASAP7 at 1.1 GHz
-at the SS corner (0.63 V, 100 C) under the long-life grade.
+bucket moves. The block is one level, ``plb``, built flat on ASAP7 at 1.2 GHz
+at the SS corner (0.63 V, 100 C) under the long-life grade. Releases 1.0 and
+1.1 were built at 1.1 GHz (section Release 2.0).
 
 This document is the specification of the structure, the floorplan and the
 clocking. What is seen at the ports and the registers is specified in the
@@ -110,11 +111,12 @@ and ``rxN_ready`` are both high.
      - CRC-32 of the key, bucket registered.
    * - L2 read
      - 2
-     - Bucket drives the ownership SRAM address.
+     - Bucket drives the ownership SRAM address. Redirect compare against
+       all 32 entries, one-hot hit registered.
    * - L3 resolve
      - 3
-     - SRAM word, 8:1 entry select, redirect match, pool mux, destination
-       registered.
+     - SRAM word, 8:1 entry select, hit entry's state and new pool, pool
+       mux, destination registered.
    * - L4 port
      - 4
      - Two-entry skid at the crossbar. Request to the pool arbiter, or write
@@ -132,20 +134,34 @@ would be long. L3 captures its selected table entry in a register whenever it
 cannot advance, so that a later SRAM read (a write-back or the next request)
 never changes a stalled request's pool.
 
-The redirect match in L3 is one cycle, because a bucket that starts migrating
-must redirect the very next request on any lane. It is a 12-bit compare
-against all 32 entries, a 32-way select and the pool mux, with the compare
-inputs straight from flops.
+A bucket that starts migrating must redirect the very next request on any
+lane, so the redirect match may not take a cycle of its own. It is split
+around the L2 register instead. In L2, beside the SRAM read, each lane's
+bucket is compared with all 32 entries (12 bits each, inputs straight from
+flops), and the one-hot hit is registered. The compare takes L1's bucket
+while L3 advances, and L3's own bucket while L3 cannot advance, so a request
+that waits in L3 is compared again at every edge. In L3 the hit, masked by
+each entry's current liveness, picks the entry's new pool and whether it is
+the entry in ``PARK`` or ``RELEASE``, through an AND-OR from flops, and the
+result is muxed with the SRAM word's pool. An entry installed at the edge
+that starts the L3 cycle is not in the registered hit, so a bypass compares
+the request's bucket with the install of that edge, at every edge that the
+request spends in L3. Assertions in the RTL check in every simulation that
+the hit after masking and bypass, and the destination it gives (pool, park,
+or wait for release), equal those of a full compare against the current
+entries (design review, H1 and H5).
 
 Stage budget
 ~~~~~~~~~~~~
 
-At SS the setup budget of a stage is 909 ps less 27 ps of uncertainty,
-divided by the grade's late derate of 1.113, which leaves 792 ps of nominal
-delay. The ownership SRAM has only a typical view. Its 218 ps clock-to-output
-is derated by 1.166 at SS, so L3 starts 254 ps into the cycle and leaves
-about 540 ps of nominal logic for the entry select, the match and the pool
-mux.
+At SS the setup budget of a stage is 833 ps less 27 ps of uncertainty,
+divided by the grade's late derate of 1.113, which leaves 724 ps of nominal
+delay (792 ps at the 909 ps of releases 1.0 and 1.1). The ownership SRAM has
+only a typical view. Its 218 ps clock-to-output is derated by 1.166 at SS, so
+L3 starts 254 ps into the cycle and leaves about 496 ps of nominal logic,
+against about 540 ps that the entry select, the full match and the pool mux
+of release 1.1 took. The split match leaves the entry select, a short AND-OR
+and the pool mux after the SRAM.
 
 Migration protocol
 ------------------
@@ -285,7 +301,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
      - Domain
    * - ``core_clk``
-     - 909 ps
+     - 833 ps (909 ps up to release 1.1)
      - 27 ps, 8 ps
      - Everything but the ring node.
    * - ``ring_clk``
@@ -317,7 +333,7 @@ lengths (interface, section Resets) cover the whole round trip.
      - Clocks
      - Case analysis
    * - ``func``
-     - ``core_clk`` 909 ps, ``ring_clk`` 4 ns
+     - ``core_clk`` 833 ps, ``ring_clk`` 4 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - both 10 ns
@@ -367,6 +383,87 @@ load gap) without touching the frozen RTL. The change is a patch,
 ``eco/min_gap.patch``, that make applies to a copy of the sources, and it
 reaches the layout as an ECO on the routed database of release 1.0
 (runs/eco-min-gap.rst). The outline, the pins and the placement of 1.0 stay.
+
+Release 2.0
+-----------
+
+Release 2.0 closes the function of release 1.1 at 1.2 GHz (833 ps) at SS,
+under the same long-life grade, with the same 20 macros, modes, ports and
+outline, as a new implementation from synthesis to GDS. Its limits are the
+specification's limits of the 1.2 GHz grade, each at least as strict as that
+of the 1.1 GHz grade. The ``MIN_GAP`` register of 1.1 is part of the mainline
+RTL, and the testbench of 1.1 is fixed, so the cycle behaviour is that of 1.1.
+
+The period is set once, in ``design.json``. ``constraints/plb_period.sdc``
+reads it there, and bounds the crossings between the clocks and the reset
+inputs at the period rounded down to 100 ps (800 ps). The testbench gets the
+period from the same list.
+
+The outline, the pins and the pin order are those of release 1.0, so that
+the chip's floorplan takes 2.0 unchanged. ``make views-equal-1.0`` compares
+the abstract's outline and pins, and the pin order, with those of 1.0. The
+macro placement, the keep-out, the grid and the clock structure are those of
+1.0 as well.
+
+Trial runs at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis and placement at 833 ps (run ``r2-trial-1``, on the RTL
+of 1.1) met the period with +54.2 ps at placement and +38.7 ps after routing,
+by the flow's own timing at SS. The plan's list of paths near the budget
+compares as follows (runs/trial-1200.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Placed (ps)
+     - Routed (ps)
+     - Action
+   * - Table write-back select (``entry_waiting`` to the lane table's
+       target registers)
+     - +54.2
+     - +38.7
+     - None. One cycle of select logic with its inputs from flops.
+   * - Pool FIFO head to the responder output register
+     - +58.2
+     - +47.1
+     - None.
+   * - Responder credit check (FIFO pointers to the credit count)
+     - +60.2
+     - over +84
+     - None. The check stays at exactly t + 3.
+   * - L3 resolve (``l2_bucket`` to ``l4_main``)
+     - +62.1
+     - +53.0
+     - Split as section Lane pipeline says, because the review of 2.0 and
+       the interface's one-cycle redirect ask for the match to be taken off
+       the SRAM's path.
+   * - Register read-back (live entries into ``ack_rdata``)
+     - +69.1
+     - +53.1
+     - None.
+   * - Engine pass: hottest and coldest search, gap compare (into the
+       engine's ``state``)
+     - +76.8
+     - +61.2
+     - None.
+
+The first split (run ``r2-l3-1``) joined the bypass compare before the hit's
+OR trees and left L3 at +47.4 ps from the install register. With the bypass
+joined after the OR trees (run ``r2-final``), L3 is at +80.0 ps placed and
++74.6 ps routed, and the worst paths of the block are the table write-back
+select (+56.8 ps placed, +56.9 ps routed) and the marker-drop count of the
+redirect table (+57.0 ps, +56.6 ps). No other path was restructured, because
+each met the period at placement with more than 5% of it to spare, and the
+fixed testbench leaves no cycle to add.
+
+RTL freeze of 2.0
+~~~~~~~~~~~~~~~~~
+
+The RTL of 2.0 is frozen at commit ``7993a94``, the last change to ``rtl/``.
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, as at the freeze of 1.0.
 
 Floorplan
 ---------
