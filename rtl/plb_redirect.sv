@@ -432,23 +432,29 @@ module plb_redirect (
   end
 
   // Full compare against the current entries, for the checks
-  function automatic logic [31:0] full_hit(input logic [11:0] bucket);
+  // The entries are passed as arguments, because an assertion samples the arguments of a
+  // function but not the signals that its body reads.
+  function automatic logic [31:0] full_hit(input logic [11:0] bucket, input logic [31:0] live,
+                                           input logic [31:0][11:0] buckets);
     for (int e = 0; e < 32; e++) begin
-      full_hit[e] = entry_live[e] && (entry_bucket[e] == bucket);
+      full_hit[e] = live[e] && (buckets[e] == bucket);
     end
   endfunction
 
-  function automatic logic [8:0] full_match(input logic [11:0] bucket);
+  function automatic logic [8:0] full_match(input logic [11:0] bucket, input logic [31:0] live,
+                                            input logic [31:0][11:0] buckets, input logic [31:0][5:0] pools,
+                                            input logic valid, input logic release_state,
+                                            input logic [11:0] moving_bucket);
     logic [31:0] select;
     logic [5:0]  pool;
-    select = full_hit(bucket);
+    select = full_hit(bucket, live, buckets);
     pool = 6'd0;
     for (int e = 0; e < 32; e++) begin
-      pool = pool | (select[e] ? entry_new[e] : 6'd0);
+      pool = pool | (select[e] ? pools[e] : 6'd0);
     end
     full_match = {select != 32'd0, pool,
-                  active_valid && !active_release && (bucket == active_bucket),
-                  active_valid && active_release && (bucket == active_bucket)};
+                  valid && !release_state && (bucket == moving_bucket),
+                  valid && release_state && (bucket == moving_bucket)};
   endfunction
 
   // Invariants
@@ -459,11 +465,12 @@ module plb_redirect (
       else $error("park write without a migration");
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      !match_valid[l] || ((live_hit[l] | (bypass_hit[l] ? active_select : 32'd0))
-                                         == full_hit(match_bucket[l])))
+                                         == full_hit(match_bucket[l], entry_live, entry_bucket)))
       else $error("L3 hit set differs from a full compare");
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      !match_valid[l] || ({match_hit[l], match_pool[l], match_park[l], match_release[l]}
-                                         == full_match(match_bucket[l])))
+                                         == full_match(match_bucket[l], entry_live, entry_bucket, entry_new,
+                                                       active_valid, active_release, active_bucket)))
       else $error("L3 destination differs from a full compare");
   end
 
