@@ -40,6 +40,16 @@ fails = "bench"
 patch = "tests/faults/parked_unsampled.patch"
 fails = "bench"
 
+# Faults of the split L3 match
+# The RTL assertions that compare L3 with a full compare catch both in the testbench's migrate and marker runs.
+[[fault]]
+patch = "tests/faults/hit_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hit_not_refreshed.patch"
+fails = "bench"
+
 # Faults of the minimum load gap
 # The mutant draw falls on none of its lines, so these four stand for it.
 [[fault]]
