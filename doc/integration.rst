@@ -276,7 +276,7 @@ with each file's mode, corner, derates and source.
      - SS, FF
      - Every signal port as a pin, arcs at both clocks, every scan port
        timed to its chain's clock, clock-to-output within 1% of the block
-       except the ring outputs (open, see Timing models)
+       (see Timing models)
    * - ``plb_shift_ss.lib``, ``plb_shift_ff.lib``
      - Timing model
      - scan shift
@@ -366,8 +366,8 @@ derates, the block's driving cell on the clock ports and its 4 fF load on the
 outputs, and compares the model's clock-to-output with the block's own flat
 timing of the same port under the block's constraints. Setup at the top rests
 on the latest output at SS, and hold on the earliest at FF, so these must
-agree within 1%. On the released layout (run ``signoff-6``) ``make views``
-gave:
+agree within 1%. On the layout of release 2.0 (run ``r2-final``) ``make
+views`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -379,67 +379,62 @@ gave:
      - Block (ps)
      - Difference
    * - ``plb_ss.lib``
-     - ``rsp1_desc[58]``
+     - ``rsp5_desc[9]``
      - latest
-     - 582.057
-     - 578.606
-     - +0.60%
+     - 535.468
+     - 531.877
+     - +0.68%
    * - ``plb_ss.lib``
-     - ``ring_out_data[10]``
+     - ``ring_out_valid``
      - latest
-     - 420.544
-     - 415.000
-     - +1.34%, open
+     - 411.521
+     - 409.093
+     - +0.59%
    * - ``plb_ss.lib``
+     - ``rx3_ready``
+     - latest
+     - 474.859
+     - 470.759
+     - +0.87%
+   * - ``plb_ff.lib``
+     - ``rsp1_pool[1]``
+     - earliest
+     - 208.045
+     - 207.993
+     - +0.02%
+   * - ``plb_ff.lib``
+     - ``ring_out_data[3]``
+     - earliest
+     - 175.841
+     - 175.890
+     - -0.03%
+   * - ``plb_ff.lib``
      - ``rx2_ready``
-     - latest
-     - 457.071
-     - 454.216
-     - +0.63%
-   * - ``plb_ff.lib``
-     - ``rsp7_pool[0]``
      - earliest
-     - 197.566
-     - 197.553
-     - +0.01%
-   * - ``plb_ff.lib``
-     - ``ring_out_data[6]``
-     - earliest
-     - 171.210
-     - 168.729
-     - +1.47%, open
-   * - ``plb_ff.lib``
-     - ``rx0_ready``
-     - earliest
-     - 206.703
-     - 206.727
-     - -0.01%
+     - 216.740
+     - 216.635
+     - +0.05%
    * - ``plb_shift_ss.lib``
      - ``scan_out[0]``
      - latest
-     - 571.907
-     - 567.754
-     - +0.73%
+     - 648.579
+     - 643.064
+     - +0.86%
    * - ``plb_shift_ff.lib``
-     - ``scan_out[4]``
+     - ``scan_out[5]``
      - earliest
-     - 198.486
-     - 198.601
-     - -0.06%
+     - 211.302
+     - 211.232
+     - +0.03%
 
-The ring outputs miss the 1% at both corners, and the miss stands in the
-open items. At FF the arc from the block's clock pin agrees within 0.1%
-(163.0 against 163.1 ps), and the difference lies in the driving cell at
-``ring_clk``: in the block it drives the routed port net, and at the top the
-model's lumped pin capacitance of 12 fF, which makes it 8.2 ps slow instead
-of 5.6 ps. ``core_clk`` has a pin of 2.9 fF, so its outputs agree. At SS the
-top's cell derate of 1.113 also scales the wires inside the arcs, which the
-block derates by 1.05, and the latest arrivals at SS come out up to 1.34%
-late, which is on the safe side for setup. Time ``ring_out`` hold at the top
-with 2.5 ps of margin. The other side is reported but not held to 1%. The
-latest arrivals at FF come out up to 1.4% early (``rx2_ready`` 248.2 ps
-against 251.8 ps), because the clock-cell derate of 1.0815 does not reach
-the arcs at the top. Setup at FF has over 260 ps of slack in the block, so
+Every port agrees within 1%, the ring outputs included. In releases 1.0 and
+1.1 the ring outputs missed it (+1.34% at SS and +1.47% at FF, run
+``signoff-6``), and the difference lay in the driving cell at ``ring_clk``,
+which drives the routed port net in the block and the model's lumped pin
+capacitance at the top. The other side is reported but not held to 1%. The
+latest arrivals at FF come out up to 1.3% early (``rx3_ready`` 265.0 ps
+against 268.5 ps), because the clock-cell derate of 1.0815 does not reach
+the arcs at the top. Setup at FF has over 190 ps of slack in the block, so
 allow for this only where a top path at FF is close.
 
 Standalone constraints
