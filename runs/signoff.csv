@@ -14,6 +14,21 @@ plb,setup_slack_ns,0.059492
 plb,synth_cells,74627
 plb,timed_endpoints,70370
 plb,wire_length_um,710338
+plb_1200,bench_latency_cycles,6
+plb_1200,bench_requests_per_cycle,3.85
+plb_1200,cell_area_um2,13300.5
+plb_1200,core_area_um2,50419.3
+plb_1200,die_area_um2,52390
+plb_1200,excepted_endpoints,184
+plb_1200,exceptions,10
+plb_1200,hold_slack_ns,0.009117
+plb_1200,max_delays_ns,0.8
+plb_1200,period_ns,0.833
+plb_1200,power_mw,170.579
+plb_1200,setup_slack_ns,0.061845
+plb_1200,synth_cells,73022
+plb_1200,timed_endpoints,71078
+plb_1200,wire_length_um,732995
 plb_eco,bench_latency_cycles,6
 plb_eco,bench_requests_per_cycle,3.85
 plb_eco,cell_area_um2,13187.2
