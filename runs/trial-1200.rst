@@ -146,6 +146,17 @@ was 14.4 ps (latency 278.7 to 293.1 ps). This is the layout of release 2.0.
 The cluster bound of ``r2-leaf-1``, tried once more on this RTL, gave +35.5 ps
 and 36.8 ps of skew, so it was left out.
 
+Sign-off
+--------
+
+Run ``r2-record`` ran the whole sign-off command with ``--record`` on the
+build of ``r2-final`` (commit ``8cb57e2``). It passed on 29 checks, with
+setup at SS +61.8 ps (the flow's own figure was +56.6 ps), hold +25.4 ps at
+SS and +9.1 ps at FF, 170.6 mW on the workload and an IR drop of 2.05% on
+VDD. Its worst paths are in ``r2-record/``::
+
+    SIGNOFF PASS plb_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
 What was not run: the sign-off command on ``r2-l3-1``, ``r2-hold-1``,
 ``r2-tree-1`` and ``r2-leaf-1``, and the own checks other than the flow's
 timing and ``make check-clock`` on them.
