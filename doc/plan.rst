@@ -461,7 +461,9 @@ fixed testbench leaves no cycle to add.
 RTL freeze of 2.0
 ~~~~~~~~~~~~~~~~~
 
-The RTL of 2.0 is frozen at commit ``7993a94``, the last change to ``rtl/``.
+The RTL of 2.0 is frozen at commit ``d2a3f3b``, the last change to ``rtl/``.
+It changes only how the L3 assertions take their arguments after
+``7993a94``, and synthesis gives the same netlist.
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, as at the freeze of 1.0.
 
