@@ -517,6 +517,17 @@ give hold at FF.
      - 0
      - 13,301
      - `trial-1200 <trial-1200.rst>`_, excerpt in ``r2-record/``
+   * - ``r2-release``
+     - 40
+     - release bar of 2.0, clean checkout of d3e9c64
+     - 87,914
+     - 61.8
+     - 0.0
+     - 9.1
+     - 3
+     - 0
+     - 13,301
+     - `trial-1200 <trial-1200.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -157,6 +157,15 @@ VDD. Its worst paths are in ``r2-record/``::
 
     SIGNOFF PASS plb_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+``make signoff`` from a clean checkout of ``9b96dc8`` (empty ``build/`` and
+home folder) rebuilt the same synthesized netlist and clock tree and passed
+every own check. Its sign-off step asked for ``--release`` and ``--record``
+together, which the command refuses, so the record of ``r2-record`` was
+committed (``d3e9c64``) and the release bar ran on that build (run
+``r2-release``, 95.7 minutes, at most 27.6 GiB with ``-j 8``)::
+
+    SIGNOFF PASS plb_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 What was not run: the sign-off command on ``r2-l3-1``, ``r2-hold-1``,
 ``r2-tree-1`` and ``r2-leaf-1``, and the own checks other than the flow's
 timing and ``make check-clock`` on them.
