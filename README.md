@@ -68,7 +68,7 @@ at most 27.6 GiB with `-j 8`):
 
 with the record passing on all 17 figures and the 8 planted faults caught.
 Release 2.0 is commit `d3e9c64` of that run; later commits change only the
-README, runs/ and doc/.
+README, runs/, doc/ and the testbench notes (tb/README.rst).
 
 What stays open, with its reason:
 
