@@ -348,9 +348,12 @@ views-equal-1.0-fault: block-views
 	    echo "views-equal-1.0-fault: the comparison passed a pin order with two rows swapped"; exit 1; fi
 	grep 'views: FAIL  plb_pins.csv' $(VIEWS_EQUAL_FAULT)/swapped.log
 
+# Sign-off configuration of the mainline
+SIGNOFF_CONFIG := plb_1200_lp
+
 # Early sign-off of the constraints and taps on the placed layout
 early: place
-	signoff run signoff/plb_1200.toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW_DIR)/4_place.def -j $(THREADS) --out build/signoff/early
 
 # Protocol models, outside CI
 model:
@@ -365,10 +368,10 @@ model-test:
 
 # Testbench on the RTL, with the lock, design and coverage checks
 bench:
-	signoff run signoff/plb_1200.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/plb_1200.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Whole sign-off: the layout to GDS, the own checks and the sign-off command, with a summary of what they found
 # The command compares the main figures with runs/signoff.csv. After a change that moves them, make signoff-record
@@ -398,7 +401,7 @@ define signoff_run
 	    install-bench-fault equivalence 2>&1 \
 	    | tee build/signoff/own_checks.log
 	status=0; \
-	$(call signoff_command,plb_1200,full,$(1)) || status=1; \
+	$(call signoff_command,$(SIGNOFF_CONFIG),full,$(1)) || status=1; \
 	$(call signoff_summary,full); \
 	exit $$status
 endef
@@ -415,7 +418,7 @@ signoff-record:
 # Release bar on the build of make signoff
 signoff-release:
 	status=0; \
-	$(call signoff_command,plb_1200,release-full,--release) || status=1; \
+	$(call signoff_command,$(SIGNOFF_CONFIG),release-full,--release) || status=1; \
 	grep -h '^SIGNOFF' build/signoff/release-full.log; cat build/signoff/release-full.memory; \
 	exit $$status
 
@@ -431,8 +434,11 @@ build-outside:
 # Earlier releases, rebuilt from their release commits
 # A release is extracted into build/release-NAME/source, whose build/ links to build/release-NAME/build, and its own
 # make signoff runs there with an empty home folder, under the limits and scripts that it was released with.
+# Release 2.0 carries its sign-off record, so its make signoff runs as the release bar.
 RELEASE_COMMIT_1.0 := 31c97b80eff605943785757efe6f7a23694ceed9
 RELEASE_COMMIT_1.1 := 774fefd1aacea26f0033d43cfa95287318912818
+RELEASE_COMMIT_2.0 := d3e9c64be544fcfe8631ec5ea0ac6b3713af1b9c
+RELEASE_ARGS_2.0 := SIGNOFF_ARGS=--release
 RELEASE ?= 1.1
 RELEASE_DIR = $(shell realpath -m build)/release-$(RELEASE)
 .PHONY: release-rebuild
@@ -443,7 +449,7 @@ release-rebuild: build-outside
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)/source
 	ln -s $(RELEASE_DIR)/build $(RELEASE_DIR)/source/build
 	cd $(RELEASE_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL HOME=$(RELEASE_DIR)/home \
-	    make --no-print-directory signoff > $(RELEASE_DIR)/signoff.log 2>&1; status=$$?; \
+	    make --no-print-directory signoff $(RELEASE_ARGS_$(RELEASE)) > $(RELEASE_DIR)/signoff.log 2>&1; status=$$?; \
 	    grep -h '^SIGNOFF' $(RELEASE_DIR)/build/signoff/*.log; echo "release-rebuild: $(RELEASE) ended with status $$status"; \
 	    exit $$status
 

@@ -3,7 +3,7 @@
 #
 # usage: install_bench.sh WORK_DIR [SOURCE_DIR]
 # SOURCE_DIR holds design.json and the RTL it lists (the repository by default).
-# The runs are those of the bench's [[extra_bench]] entry in signoff/plb_1200.toml, which the sign-off
+# The runs are those of the bench's [[extra_bench]] entry in signoff/plb_1200_lp.toml, which the sign-off
 # command runs only in its coverage and mutant checks, so this script runs them on their own, in Verilator
 # as the sign-off command runs benches.
 
@@ -24,7 +24,7 @@ command -v verilator >/dev/null || fail "verilator is not installed"
 mkdir -p "$work" || fail "cannot make $work"
 
 # Read the runs and the core period
-runs=$(python3 - "$repo/signoff/plb_1200.toml" <<'PY'
+runs=$(python3 - "$repo/signoff/plb_1200_lp.toml" <<'PY'
 import sys, tomllib
 config = tomllib.load(open(sys.argv[1], "rb"))
 benches = [b for b in config.get("extra_bench", []) if b["top"] == "plb_install_tb"]
@@ -32,7 +32,7 @@ if len(benches) != 1:
     sys.exit("no single [[extra_bench]] with top plb_install_tb")
 print("\n".join(benches[0]["plusargs"]))
 PY
-) || fail "cannot read the runs from signoff/plb_1200.toml"
+) || fail "cannot read the runs from signoff/plb_1200_lp.toml"
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$source_dir/design.json") \
     || fail "cannot read the core period from design.json"
 

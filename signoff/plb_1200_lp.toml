@@ -1,6 +1,6 @@
-# Twinspot-PLB sign-off configuration, 1.2 GHz grade
+# Twinspot-PLB sign-off configuration, 1.2 GHz grade with SRAM clock gating
 
-include = "signoff/plb_1200.limits.toml"
+include = "signoff/plb_1200_lp.limits.toml"
 design = "design.json"
 patience = 3
 
