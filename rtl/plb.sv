@@ -229,6 +229,7 @@ module plb #(
   ) u_lane0 (
     .clk              (core_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .hold             (hold),
     .counters_ready   (counters_ready),
     .rx_valid         (rx_valid[0]),
@@ -273,6 +274,7 @@ module plb #(
   ) u_lane1 (
     .clk              (core_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .hold             (hold),
     .counters_ready   (counters_ready),
     .rx_valid         (rx_valid[1]),
@@ -317,6 +319,7 @@ module plb #(
   ) u_lane2 (
     .clk              (core_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .hold             (hold),
     .counters_ready   (counters_ready),
     .rx_valid         (rx_valid[2]),
@@ -361,6 +364,7 @@ module plb #(
   ) u_lane3 (
     .clk              (core_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .hold             (hold),
     .counters_ready   (counters_ready),
     .rx_valid         (rx_valid[3]),
@@ -404,6 +408,7 @@ module plb #(
   plb_redirect u_redirect (
     .clk              (core_clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .tables_filled    (fill_done),
     .match_next       (match_next),
     .match_hold       (match_hold),

@@ -5,6 +5,7 @@ module plb_lane #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        hold,
   input  logic        counters_ready,
 
@@ -179,6 +180,7 @@ module plb_lane #(
   ) u_table (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .read_valid       (l1_move),
     .read_word        (l1_bucket[11:3]),
     .entry_index      ({l2_bucket[11], l2_bucket[2:0]}),

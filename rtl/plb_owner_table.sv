@@ -5,6 +5,7 @@ module plb_owner_table #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // lane read and resolve
   input  logic        read_valid,
@@ -158,21 +159,25 @@ module plb_owner_table #(
   end
 
   plb_sram_256x128 u_ram0 (
-    .clk        (clk),
-    .enable     (ram_enable[0]),
-    .write      (ram_write[0]),
-    .address    (ram_address),
-    .write_data (ram_write_data[0]),
-    .read_data  (read_data[0])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (ram_enable[0]),
+    .enable       (ram_enable[0]),
+    .write        (ram_write[0]),
+    .address      (ram_address),
+    .write_data   (ram_write_data[0]),
+    .read_data    (read_data[0])
   );
 
   plb_sram_256x128 u_ram1 (
-    .clk        (clk),
-    .enable     (ram_enable[1]),
-    .write      (ram_write[1]),
-    .address    (ram_address),
-    .write_data (ram_write_data[1]),
-    .read_data  (read_data[1])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (ram_enable[1]),
+    .enable       (ram_enable[1]),
+    .write        (ram_write[1]),
+    .address      (ram_address),
+    .write_data   (ram_write_data[1]),
+    .read_data    (read_data[1])
   );
 
   // Select the entry of the request in resolve

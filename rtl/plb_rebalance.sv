@@ -549,91 +549,115 @@ module plb_rebalance #(
 
   // Instance load counter macros
   plb_regfile_128x64 u_count0 (
-    .clk           (clk),
-    .read_enable   (read_enables[0]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[0]),
-    .write_enable  (write_enable[0]),
-    .write_address (write_address),
-    .write_data    (write_words[0]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[0]),
+    .read_enable        (read_enables[0]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[0]),
+    .write_clock_enable (write_enable[0]),
+    .write_enable       (write_enable[0]),
+    .write_address      (write_address),
+    .write_data         (write_words[0]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count1 (
-    .clk           (clk),
-    .read_enable   (read_enables[1]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[1]),
-    .write_enable  (write_enable[1]),
-    .write_address (write_address),
-    .write_data    (write_words[1]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[1]),
+    .read_enable        (read_enables[1]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[1]),
+    .write_clock_enable (write_enable[1]),
+    .write_enable       (write_enable[1]),
+    .write_address      (write_address),
+    .write_data         (write_words[1]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count2 (
-    .clk           (clk),
-    .read_enable   (read_enables[2]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[2]),
-    .write_enable  (write_enable[2]),
-    .write_address (write_address),
-    .write_data    (write_words[2]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[2]),
+    .read_enable        (read_enables[2]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[2]),
+    .write_clock_enable (write_enable[2]),
+    .write_enable       (write_enable[2]),
+    .write_address      (write_address),
+    .write_data         (write_words[2]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count3 (
-    .clk           (clk),
-    .read_enable   (read_enables[3]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[3]),
-    .write_enable  (write_enable[3]),
-    .write_address (write_address),
-    .write_data    (write_words[3]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[3]),
+    .read_enable        (read_enables[3]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[3]),
+    .write_clock_enable (write_enable[3]),
+    .write_enable       (write_enable[3]),
+    .write_address      (write_address),
+    .write_data         (write_words[3]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count4 (
-    .clk           (clk),
-    .read_enable   (read_enables[4]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[4]),
-    .write_enable  (write_enable[4]),
-    .write_address (write_address),
-    .write_data    (write_words[4]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[4]),
+    .read_enable        (read_enables[4]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[4]),
+    .write_clock_enable (write_enable[4]),
+    .write_enable       (write_enable[4]),
+    .write_address      (write_address),
+    .write_data         (write_words[4]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count5 (
-    .clk           (clk),
-    .read_enable   (read_enables[5]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[5]),
-    .write_enable  (write_enable[5]),
-    .write_address (write_address),
-    .write_data    (write_words[5]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[5]),
+    .read_enable        (read_enables[5]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[5]),
+    .write_clock_enable (write_enable[5]),
+    .write_enable       (write_enable[5]),
+    .write_address      (write_address),
+    .write_data         (write_words[5]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count6 (
-    .clk           (clk),
-    .read_enable   (read_enables[6]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[6]),
-    .write_enable  (write_enable[6]),
-    .write_address (write_address),
-    .write_data    (write_words[6]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[6]),
+    .read_enable        (read_enables[6]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[6]),
+    .write_clock_enable (write_enable[6]),
+    .write_enable       (write_enable[6]),
+    .write_address      (write_address),
+    .write_data         (write_words[6]),
+    .write_mask         (write_mask)
   );
 
   plb_regfile_128x64 u_count7 (
-    .clk           (clk),
-    .read_enable   (read_enables[7]),
-    .read_address  (read_bucket[11:5]),
-    .read_data     (read_words[7]),
-    .write_enable  (write_enable[7]),
-    .write_address (write_address),
-    .write_data    (write_words[7]),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (read_enables[7]),
+    .read_enable        (read_enables[7]),
+    .read_address       (read_bucket[11:5]),
+    .read_data          (read_words[7]),
+    .write_clock_enable (write_enable[7]),
+    .write_enable       (write_enable[7]),
+    .write_address      (write_address),
+    .write_data         (write_words[7]),
+    .write_mask         (write_mask)
   );
 
   // Check invariants

@@ -3,6 +3,7 @@
 module plb_redirect (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
   input  logic                   tables_filled,
 
   // lane match ports
@@ -98,6 +99,7 @@ module plb_redirect (
   logic [3:0]             read_issue;
   logic [3:0]             release_complete;
   logic [3:0]             park_enable;
+  logic [3:0]             park_clock_enable;
   logic [3:0][7:0]        park_address;
   logic [3:0][63:0]       park_read_data;
 
@@ -299,6 +301,8 @@ module plb_redirect (
   end
 
   // Park buffers, one write or one read a cycle
+  // The park clock runs while L4 holds a park request or the release is open. Both come from flops, while
+  // park_taken waits for the crossbar grant late in the cycle, too late for the clock gate's setup.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       read_move[l] = read_pending[l] && (!release_valid[l] || release_taken[l]);
@@ -306,6 +310,7 @@ module plb_redirect (
       park_taken[l] = park_valid[l] && port_free[l] && (park_count[l] != 9'd256);
       read_issue[l] = release_open[l] && port_free[l] && !park_taken[l] && (park_count[l] != 9'd0);
       park_enable[l] = park_taken[l] || read_issue[l];
+      park_clock_enable[l] = park_valid[l] || release_open[l];
       park_address[l] = park_taken[l] ? write_pointer[l] : read_pointer[l];
       release_complete[l] = (park_count[l] == 9'd0) && !park_pending[l] && !read_pending[l] && !release_valid[l];
     end
@@ -357,39 +362,47 @@ module plb_redirect (
   assign release_end = active_valid && active_release && (release_open == 4'd0);
 
   plb_sram_256x64 u_park0 (
-    .clk        (clk),
-    .enable     (park_enable[0]),
-    .write      (park_taken[0]),
-    .address    (park_address[0]),
-    .write_data (park_desc[0]),
-    .read_data  (park_read_data[0])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (park_clock_enable[0]),
+    .enable       (park_enable[0]),
+    .write        (park_taken[0]),
+    .address      (park_address[0]),
+    .write_data   (park_desc[0]),
+    .read_data    (park_read_data[0])
   );
 
   plb_sram_256x64 u_park1 (
-    .clk        (clk),
-    .enable     (park_enable[1]),
-    .write      (park_taken[1]),
-    .address    (park_address[1]),
-    .write_data (park_desc[1]),
-    .read_data  (park_read_data[1])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (park_clock_enable[1]),
+    .enable       (park_enable[1]),
+    .write        (park_taken[1]),
+    .address      (park_address[1]),
+    .write_data   (park_desc[1]),
+    .read_data    (park_read_data[1])
   );
 
   plb_sram_256x64 u_park2 (
-    .clk        (clk),
-    .enable     (park_enable[2]),
-    .write      (park_taken[2]),
-    .address    (park_address[2]),
-    .write_data (park_desc[2]),
-    .read_data  (park_read_data[2])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (park_clock_enable[2]),
+    .enable       (park_enable[2]),
+    .write        (park_taken[2]),
+    .address      (park_address[2]),
+    .write_data   (park_desc[2]),
+    .read_data    (park_read_data[2])
   );
 
   plb_sram_256x64 u_park3 (
-    .clk        (clk),
-    .enable     (park_enable[3]),
-    .write      (park_taken[3]),
-    .address    (park_address[3]),
-    .write_data (park_desc[3]),
-    .read_data  (park_read_data[3])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (park_clock_enable[3]),
+    .enable       (park_enable[3]),
+    .write        (park_taken[3]),
+    .address      (park_address[3]),
+    .write_data   (park_desc[3]),
+    .read_data    (park_read_data[3])
   );
 
   // Write each waiting entry into the four tables, one at a time per lane

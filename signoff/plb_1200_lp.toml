@@ -68,6 +68,12 @@ fails = "bench"
 patch = "tests/faults/min_gap_ignored.patch"
 fails = "bench"
 
+# Fault of the SRAM clock gates
+# The wrapper assertion and the scoreboard catch it in every run that releases parked requests.
+[[fault]]
+patch = "tests/faults/park_gate_last_read.patch"
+fails = "bench"
+
 # Installs that land while a lane waits in L3 behind a full L4
 [[extra_bench]]
 top = "plb_install_tb"
