@@ -319,8 +319,11 @@ Every sample counts towards the load of its bucket and towards the load of the
 pool that its request was resolved to, which is the pool on which the request
 leaves. A request for a bucket in migration is resolved to the new pool in
 every state, and a parked request is sampled when it enters its park buffer,
-not when it is released. The load counters are cleared when a pass ends, and a
-commanded move does not clear them. For the pass, a bucket belongs to the new
+not when it is released. A bucket's load stops at 1,023, while its pool's load
+counts every sample of the window. Loads of 1,023 tie, and the candidate rule
+then takes the lowest bucket number, so a bucket that took more than 1,023
+samples can move although it holds all of its pool's load. The load counters
+are cleared when a pass ends, and a commanded move does not clear them. For the pass, a bucket belongs to the new
 pool of its latest migration from the install on, even though the ownership
 tables name the new pool only at the end of ``REDIRECT``.
 
@@ -584,8 +587,9 @@ never exceeds the window's samples, and a ``MIN_GAP`` above them stops every
 move of the engine's own. When every sample of a window counts towards one
 pool, load(H) is the window's sample count and load(C) is 0, so the difference
 is known exactly. 0xFFFF still lets a pass move a bucket when ``WINDOW`` is
-65,535 and every sample of the window fell on one pool and on at least two of
-its buckets. Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and
+65,535 and every sample of the window fell on one pool, because no bucket's
+load then reaches the difference (a lone bucket's load stops at 1,023).
+Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and
 ``CONTROL`` bit 0 clear stops the engine's own moves whatever ``MIN_GAP``
 holds.
 

@@ -13,6 +13,7 @@ RESPONDERS = 8
 REDIRECT_ENTRIES = 32
 BUCKETS = 4096
 RESPONDER_CREDITS = 16
+BUCKET_LOAD_MAX = 1023
 KEY_MASK = (1 << 48) - 1
 
 # One cycle per stage without contention
@@ -473,8 +474,9 @@ class Window:
             raise ModelError("sample after the end of the window")
 
         # count towards the resolved pool, not the owner at the pass
+        # A bucket's load stops at BUCKET_LOAD_MAX, while the pool counts every sample.
         self.pool_load[pool] += 1
-        self.bucket_load[bucket] += 1
+        self.bucket_load[bucket] = min(self.bucket_load[bucket] + 1, BUCKET_LOAD_MAX)
         self.samples += 1
 
     def install(self, bucket, new):

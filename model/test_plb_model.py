@@ -292,6 +292,27 @@ class WindowTest(unittest.TestCase):
             for handle in range(65):
                 window.sample(BUCKET, 0)
 
+    def test_bucket_load_stops_at_limit(self):
+        window = model.Window(32, window=0xFFFF)
+
+        # give one bucket every sample of the largest window
+        for _ in range(0xFFFF):
+            window.sample(BUCKET, OLD)
+        self.assertEqual(window.bucket_load[BUCKET], model.BUCKET_LOAD_MAX)
+        self.assertEqual(window.pool_load[OLD], 0xFFFF)
+        self.assertEqual(window.run_pass(model.Rebalance(min_gap=0xFFFF), ()), (BUCKET, OLD, 0))
+
+    def test_full_bucket_loads_tie(self):
+        window = model.Window(32, window=3 * 1100)
+        heavy, light = sorted({BUCKET, model.bucket_of(key_in_pool(OLD, skip={BUCKET}))}, reverse=True)
+
+        # split the window 2 to 1, both buckets above the limit
+        for _ in range(2 * 1100):
+            window.sample(heavy, OLD)
+        for _ in range(1100):
+            window.sample(light, OLD)
+        self.assertEqual(window.run_pass(model.Rebalance(), ()), (light, OLD, 0))
+
 
 class ThroughputTest(unittest.TestCase):
 
