@@ -195,17 +195,29 @@ xcheck-fault:
 	if [ $$status -ne 1 ]; then echo "xcheck-fault: expected a failed check, got status $$status"; exit 1; fi
 
 # Installs that land while a lane waits in L3 behind a full L4, on the RTL
-.PHONY: install-bench install-bench-fault
+.PHONY: install-bench install-bench-fault pools-bench pools-bench-fault
 install-bench:
-	tests/bench/install_bench.sh $(CHECKS_DIR)/install
+	tests/bench/extra_bench.sh install $(CHECKS_DIR)/install
 
 # Show the install bench failing on the RTL with the L3 hit held while the request waits
 install-bench-fault:
 	rm -rf $(CHECKS_DIR)/install-fault && mkdir -p $(CHECKS_DIR)/install-fault/source
 	cp -r rtl design.json $(CHECKS_DIR)/install-fault/source/
 	patch -p1 --quiet -d $(CHECKS_DIR)/install-fault/source < tests/faults/hit_not_refreshed.patch
-	tests/bench/install_bench.sh $(CHECKS_DIR)/install-fault $(CHECKS_DIR)/install-fault/source; status=$$?; \
+	tests/bench/extra_bench.sh install $(CHECKS_DIR)/install-fault $(CHECKS_DIR)/install-fault/source; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "install-bench-fault: expected a failed run, got status $$status"; exit 1; fi
+
+# Full pool FIFOs, the minimum load gap at its extremes and a request that waits in L4 across a pass, on the RTL
+pools-bench:
+	tests/bench/extra_bench.sh pools $(CHECKS_DIR)/pools
+
+# Show the pools bench failing on the RTL with pool 22's lane turn blind to a full FIFO
+pools-bench-fault:
+	rm -rf $(CHECKS_DIR)/pools-fault && mkdir -p $(CHECKS_DIR)/pools-fault/source
+	cp -r rtl design.json $(CHECKS_DIR)/pools-fault/source/
+	patch -p1 --quiet -d $(CHECKS_DIR)/pools-fault/source < tests/faults/fifo_full_ignored.patch
+	tests/bench/extra_bench.sh pools $(CHECKS_DIR)/pools-fault $(CHECKS_DIR)/pools-fault/source; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "pools-bench-fault: expected a failed run, got status $$status"; exit 1; fi
 
 # Final netlist proved equal to the RTL
 .PHONY: equivalence equivalence-fault
@@ -385,7 +397,7 @@ define signoff_command
 endef
 define signoff_summary
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|install|equivalence): ' build/signoff/own_checks.log; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|install|pools|equivalence): ' build/signoff/own_checks.log; \
 	  for run in $(1); do \
 	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
@@ -398,7 +410,7 @@ define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
 	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench \
-	    install-bench-fault equivalence 2>&1 \
+	    install-bench-fault pools-bench pools-bench-fault equivalence 2>&1 \
 	    | tee build/signoff/own_checks.log
 	status=0; \
 	$(call signoff_command,$(SIGNOFF_CONFIG),full,$(1)) || status=1; \
@@ -454,9 +466,23 @@ release-rebuild: build-outside
 	    exit $$status
 
 # Continuous integration
+# The simulation checks and the layout run side by side, with each output line marked by its side. The layout's
+# own checks read only the finished layout, so they run three at a time.
 test: model-test bench
 
-ci: build-outside test install-bench install-bench-fault mutants flow equivalence early
+.PHONY: ci-simulation ci-layout
+ci-simulation: test install-bench install-bench-fault pools-bench pools-bench-fault mutants
+
+ci-layout: finish
+	$(MAKE) --no-print-directory -j 3 flow equivalence early
+
+ci: build-outside
+	status=0; \
+	( set -o pipefail; $(MAKE) --no-print-directory ci-simulation THREADS=6 2>&1 | sed -u 's/^/simulation: /' ) & simulation=$$!; \
+	( set -o pipefail; $(MAKE) --no-print-directory ci-layout 2>&1 | sed -u 's/^/layout: /' ) || status=1; \
+	wait $$simulation || status=1; \
+	echo "ci: simulation and layout ended with status $$status"; \
+	exit $$status
 
 clean:
 	rm -rf build/stamps build/grade build/synth build/flow build/signoff

@@ -81,6 +81,16 @@ files = ["tb/plb_tb_pkg.sv", "tests/bench/plb_install_tb.sv"]
 plusargs = ["+lane=0", "+lane=3 +seed=2", "+lane=1 +seed=3"]
 timescale = "1ns/1ps"
 
+# Full pool FIFOs, the minimum load gap at its extremes, and a request that waits in L4 across a pass
+[[extra_bench]]
+top = "plb_pools_tb"
+files = ["tb/plb_tb_pkg.sv", "tests/bench/plb_pools_tb.sv"]
+plusargs = ["+test=fill", "+test=fill +seed=2",
+            "+test=gap +min_gap=1 +split=0", "+test=gap +min_gap=2 +seed=2",
+            "+test=gap +min_gap=65535 +seed=3", "+test=gap +min_gap=65535 +split=0 +seed=4",
+            "+test=l4_wait", "+test=l4_wait +seed=2"]
+timescale = "1ns/1ps"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
