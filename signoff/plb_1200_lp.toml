@@ -88,6 +88,7 @@ files = ["tb/plb_tb_pkg.sv", "tests/bench/plb_pools_tb.sv"]
 plusargs = ["+test=fill", "+test=fill +seed=2",
             "+test=gap +min_gap=1 +split=0", "+test=gap +min_gap=2 +seed=2",
             "+test=gap +min_gap=65535 +seed=3", "+test=gap +min_gap=65535 +split=0 +seed=4",
+            "+test=gap +min_gap=1 +split=0 +hot=2", "+test=gap +min_gap=1 +split=0 +hot=1",
             "+test=l4_wait", "+test=l4_wait +seed=2"]
 timescale = "1ns/1ps"
 

@@ -103,6 +103,7 @@ module plb_pools_tb;
   localparam int POLL_CYCLES = 1000;
   localparam int MOVE_MARGIN = 2000;
   localparam int HOT_BUCKETS = 80;
+  localparam int LOAD_LIMIT = 1023;
 
   // L4 run
   localparam int WAIT_WINDOW = 48;
@@ -1047,8 +1048,29 @@ module plb_pools_tb;
              block_shift, block_slot);
   endtask
 
+  // Apply the candidate rule to the loads that a window of samples, taken in pattern order, leaves on the hot pool
+  // Each bucket load stops at LOAD_LIMIT while the pool load counts every sample, so loads of the limit tie and the
+  // lowest bucket number wins, even for a lone bucket that holds the whole pool load.
+  function automatic int candidate_bucket(bit [47:0] keys [$], int samples, int difference);
+    int load [BUCKETS] = '{default: 0};
+    int best;
+    int bucket;
+    foreach (keys[i]) begin
+      bucket = bucket_of(keys[i]);
+      load[bucket] += samples / keys.size() + ((i < samples % keys.size()) ? 1 : 0);
+    end
+    best = -1;
+    for (int b = 0; b < BUCKETS; b++) begin
+      load[b] = (load[b] > LOAD_LIMIT) ? LOAD_LIMIT : load[b];
+      if (load[b] >= 1 && load[b] < difference && (best < 0 || load[b] > load[best])) begin
+        best = b;
+      end
+    end
+    return best;
+  endfunction
+
   task automatic wide_window(int gap, int hot_pool, int cold_pool, bit strays, bit expect_move,
-                             bit [47:0] hot_keys [$], int heavy_bucket);
+                             bit [47:0] hot_keys [$], int candidate);
     longint start;
     longint pass_start;
     longint pass_end;
@@ -1060,7 +1082,7 @@ module plb_pools_tb;
     moves_before = migrations;
     expect_old = hot_pool;
     expect_new = cold_pool;
-    expect_bucket = heavy_bucket;
+    expect_bucket = candidate;
     for (int b = 0; b < BUCKETS; b++) begin
       bucket_allowed[b] = 1'b0;
     end
@@ -1112,6 +1134,8 @@ module plb_pools_tb;
     int stray_pool;
     int hot_count;
     int heavy_bucket;
+    int candidate;
+    int samples;
     int bucket;
     int split;
     int hot_buckets [$];
@@ -1139,7 +1163,8 @@ module plb_pools_tb;
     end
 
     // Hot buckets, the highest one twice
-    // The doubled bucket is the highest, so a pass that saw the loads clipped to a tie would take another one.
+    // The doubled bucket is the highest, so with many hot buckets it alone reaches the load limit and a pass that
+    // ignored the limit would take the same one. With two, both stop at the limit and the lower one must move.
     while (hot_buckets.size() < hot_count) begin
       bucket = bucket_of_pool(hot_pool);
       if (!(bucket inside {hot_buckets})) begin
@@ -1154,8 +1179,13 @@ module plb_pools_tb;
     if (hot_count > 1) begin
       hot_keys.push_back(hot_keys[hot_count - 1]);
     end
-    $display("pools: POOLS %0d, MIN_GAP %0d, hot pool %0d with %0d buckets, heaviest %0d, stray pool %0d, seed %0d",
-             pools, gap, hot_pool, hot_count, heavy_bucket, stray_pool, seed);
+
+    // Candidate of the pass, with pool 0 cold at load 0
+    samples = (split != 0) ? WIDE_WINDOW - STRAY_BLOCKS : WIDE_WINDOW;
+    candidate = candidate_bucket(hot_keys, samples, samples);
+    $display("pools: POOLS %0d, MIN_GAP %0d, hot pool %0d with %0d buckets, heaviest %0d, candidate %0d, %0s",
+             pools, gap, hot_pool, hot_count, heavy_bucket, candidate,
+             $sformatf("stray pool %0d, seed %0d", stray_pool, seed));
 
     core_write(MIN_GAP, 16'(gap));
     core_read(MIN_GAP, value);
@@ -1165,10 +1195,8 @@ module plb_pools_tb;
     calibrate(hot_pool);
     core_write(WINDOW, 16'(WIDE_WINDOW));
 
-    // Pool 0 stays cold, and the pass moves only at a gap of MIN_GAP or more and with a second loaded bucket
-    wide_window(gap, hot_pool, 0, split != 0,
-                hot_count > 1 && gap <= (split != 0 ? WIDE_WINDOW - STRAY_BLOCKS : WIDE_WINDOW), hot_keys,
-                heavy_bucket);
+    // Move only at a gap of MIN_GAP or more and with a candidate
+    wide_window(gap, hot_pool, 0, split != 0, gap <= samples && candidate >= 0, hot_keys, candidate);
   endtask
 
   // ------------------------------------------------------------------
