@@ -390,7 +390,7 @@ mutants:
 # renews the file, and the commit that lands it says which change moved them. The run's peak memory and time go
 # to build/signoff/NAME.memory.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 define signoff_command
 	python3 scripts/peak_memory.py --out build/signoff/$(2).memory -- \
 	    signoff run signoff/$(1).toml $(3) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1

@@ -8,7 +8,9 @@ the ``MIN_GAP`` register, was reviewed from the interface and the change
 alone, before its patch was written, and added cases G1 to G8. The plan of
 release 2.0, the 1.2 GHz grade, was reviewed from the requirements, the plan,
 the limits of the new grade, the fixed testbench and the released project,
-and added cases H1 to H5. Each row gives the failing
+and added cases H1 to H5. The plan of release 2.1, the SRAM clock gates,
+was reviewed from the requirements, the plan and the new limits, with the
+implementation of 2.0 for facts, and added cases P1 to P3. Each row gives the failing
 case, its severity, the fix that the plan now carries, and the test or run
 that covers it. Testbench runs are named by their plusargs (tb/README.rst).
 Murphi models are in model/protocol.
@@ -272,3 +274,39 @@ Murphi models are in model/protocol.
        current entries.
      - Runs ``test=migrate`` with traffic during write-back, with the
        assertions on; planted fault ``tests/faults/hit_unmasked.patch``.
+   * - P1
+     - An SRAM clock pin is 25 fF. ``ICGx1`` gives about 300 ps of
+       transition and 148 ps of delay into it at SS, against 75 ps on clock
+       nets. Clock gates are not used by repair, and the tree builder leaves
+       a net with one sink alone, so the pin would also arrive one gate delay
+       after the registers: about 150 ps of skew, 490 ps of insertion and
+       74 ps less hold on every SRAM input at FF.
+     - high
+     - The macro gates use ``ICGx8DC`` (``DRIVE`` 8 of ``plb_clock_gate``),
+       about 50 ps of transition at SS into the pin. Placement puts each gate
+       in the halo on its pin's side, level with the pin, and the tree builder
+       balances the gate's output with the registers by taking the gate's
+       clock from an earlier point of the tree.
+     - ``make check-clock``, ``make clock-layers``, ``make gate`` (design
+       rules) and the sign-off checks ``clocks`` and ``electrical`` on the
+       layout of 2.1 (runs/README.rst, runs ``r21-*``).
+   * - P2
+     - A park gate enabled while the lane's L4 holds a request runs almost
+       always: at 3.85 requests per cycle L4 is valid in 96% of cycles, so
+       the four park clocks cost 12.4 mW in place of under 1 mW.
+     - medium
+     - The park gate runs while L4 holds a park request or the lane's
+       release is open, both from flops. The park write enable itself waits
+       for the crossbar grant and comes too late in the cycle for the gate.
+     - Sign-off power check on the first routed layout of 2.1, with the
+       park macros' share in ``power/instances.tsv`` (runs/power-21.rst).
+   * - P3
+     - A planted fault that narrows the park gate in the last cycle of a
+       release can never fire, because no park write happens there: a
+       release closes only after a cycle with no park pending, and nothing is
+       parked while a release is open.
+     - low
+     - The planted fault shuts the park gate for the last park read of a
+       release, a case that every run with a migration reaches.
+     - Planted fault ``tests/faults/park_gate_last_read.patch``, which fails
+       ``test=migrate`` on the wrapper assertion.

@@ -238,6 +238,26 @@ swapped). The abstract's obstructions may differ, since the block is routed
 anew. The port list, the registers (``MIN_GAP`` included), the modes and the
 rules for the neighbours above are those of release 1.1.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a clock gate in front of every SRAM clock
+pin, to lower the power on the workload. The function, the cycle behaviour,
+the clocks, the modes, the ports, the outline, the pins and the pin order are
+those of 2.0, so nothing at the boundary is expected to change. What you must
+take again for 2.1:
+
+* Every view that carries the netlist or its timing (``plb.gds``,
+  ``plb.def``, ``plb.v``, the SPEF files, the timing models and the
+  standalone SDC of each mode and corner), because the block is laid out
+  anew.
+* The supply plan: the block draws less on the workload than 2.0 (README,
+  Targets and results). The SRAM power that the IR-drop analysis assumes is
+  unchanged.
+
+In scan shift (``test_mode`` high) every SRAM clock gate is open, as the
+register clock gates are, so the macros see the shift clock as before.
+
 Hand-off views
 --------------
 

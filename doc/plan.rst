@@ -467,6 +467,92 @@ It changes only how the L3 assertions take their arguments after
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, as at the freeze of 1.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less power on the workload. The function, the
+cycle behaviour, the clocks, the modes, the ports, the outline, the pins and
+the pin order are those of 2.0, and the testbench stays fixed. It is a new
+implementation from synthesis to GDS, signed off with
+``signoff/plb_1200_lp.toml``, whose limits are those of 2.0 with one goal
+added: at most 120 mW on the workload.
+
+Where the power went in 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (run ``r2-record``)
+     - mW
+   * - Whole block on the workload
+     - 170.6
+   * - Macros
+     - 141.5
+   * - of that, the stated SRAM power that the sign-off adds to each
+       instance (8 x 3.3 + 4 x 2.2 + 8 x 1.65)
+     - 48.4
+   * - of that, the macro clock pins, 28 pins at 3.23 mW
+     - 90.4
+   * - of that, macro leakage
+     - 2.6
+   * - Standard cells
+     - 29.1
+
+The typical view of each macro charges 1.345 pJ on every edge of a clock pin,
+whether the macro is enabled or not, so each clock pin costs 3.23 mW at
+1.2 GHz. There are 28 clock pins: one on each ownership and park SRAM, and a
+read and a write clock on each counter regfile. On the workload an ownership
+macro is enabled in about half of the cycles, a park buffer only while a
+bucket of its lane is parked or released, and a counter macro in about one
+cycle in 32 for samples, plus the reads and writes of a pass.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Every macro clock pin has a clock gate of its own inside the macro's wrapper.
+The gate's enable is a superset of the macro's enable in the same cycle, and
+comes from flops through a few gates, so it is valid well before the gate's
+setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gates
+     - Gate open when
+   * - Ownership, ``u_laneN.u_table.u_ramM``
+     - 8
+     - The macro is enabled (lane read, write-back read or write, table
+       fill).
+   * - Park, ``u_redirect.u_parkN``
+     - 4
+     - The lane's L4 holds a park request, or the lane's release is open.
+   * - Counters, ``u_rebalance.u_countN``
+     - 16
+     - Read clock: the read enable. Write clock: the write enable, which is a
+       register.
+
+The park write enable waits for the crossbar grant, late in the cycle, so the
+park gate uses the wider condition from flops. "L4 holds a request" would be
+wider still and keep the park clocks running in 96% of the workload's cycles.
+Every gate is open in scan shift (``test_mode``). The macro holds its read
+data while its clock is gated, as it does with its enable low, so no read
+path changes. An assertion in each wrapper checks in every simulation that the
+macro is never enabled while its gate is closed (design review, P1 to P3).
+
+A macro clock pin is about 25 fF. The x1 gate gives about 300 ps of
+transition into it at SS, against the grade's 75 ps, so the macro gates use
+``ICGx8DC`` (``DRIVE`` 8 of ``plb_clock_gate``), whose table gives about 45 ps
+at SS. The tree builder leaves a net with one sink unbuffered, so placement
+puts each gate in the halo on its pin's side, level with the pin, 2 to 5 um
+away. The tree builder then balances the gate's output pin with the registers
+and takes the gate's clock input about one gate delay earlier from the tree.
+Register clock gates are placed at the centre of the registers that they
+clock, because a gate that the placer left 50 to 70 um from its registers
+(pool 30's FIFO) made its gated tree's root drive a long wire, which broke the
+75 ps clock transition after routing.
+
 Floorplan
 ---------
 
