@@ -528,6 +528,39 @@ give hold at FF.
      - 0
      - 13,301
      - `trial-1200 <trial-1200.rst>`_
+   * - ``r21-trial-1``
+     - 40
+     - GDS, SRAM clock gates
+     - 89,549
+     - 31.8
+     - 0.0
+     - 25.5
+     - not kept
+     - 0
+     - 13,584
+     - `trial-1200-lp <trial-1200-lp.rst>`_
+   * - ``r21-trial-2``
+     - 40
+     - GDS, register gates among their registers
+     - 88,586
+     - 40.0
+     - 0.0
+     - 25.4
+     - 1
+     - 0
+     - 13,456
+     - `trial-1200-lp <trial-1200-lp.rst>`_
+   * - ``r21-power``
+     - 40
+     - sign-off power check on ``r21-trial-2``
+     - 88,586
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,456
+     - `trial-1200-lp <trial-1200-lp.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
@@ -537,4 +570,5 @@ were read again from their logs for this column. Rows ``chain-leaf``,
 (``eco-1`` before fill). The ECO routes incrementally, without a global
 overflow count. Rows from ``r2-trial-1`` on are runs of release 2.0 at 833 ps
 and give the flow's own final timing, and those of its sign-off runs the
-command's.
+command's. Rows from ``r21-trial-1`` on are runs of release 2.1, with the SRAM
+clock gates.
