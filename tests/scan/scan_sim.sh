@@ -38,10 +38,10 @@ done
 flops=$(grep -c '^ *SDFH' "$netlist")
 echo "scan: $flops scan flops in $netlist"
 
-# Cell models from Liberty; the clock gate and the SRAMs have models of their own
+# Cell models from Liberty; the clock gates and the SRAMs have models of their own
 models=$work/cells.v
 python3 "$repo/tests/scan/liberty_models.py" "$netlist" "$libraries" \
-    ICGx1_ASAP7_75t_L,fakeram_256x128,fakeram_256x64,fakeregfile_128x64 "$models" || fail "no cell models"
+    ICGx1_ASAP7_75t_L,ICGx8DC_ASAP7_75t_L,fakeram_256x128,fakeram_256x64,fakeregfile_128x64 "$models" || fail "no cell models"
 
 # File list
 list=$work/files.f
