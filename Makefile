@@ -406,14 +406,19 @@ define signoff_summary
 	grep -h '^SIGNOFF' $(foreach run,$(1),build/signoff/$(run).log); \
 	echo "signoff: summary in $(SIGNOFF_SUMMARY)"
 endef
+# The own checks read only the finished layout, so they run three at a time beside the sign-off command, with
+# their output lines marked.
+OWN_CHECKS := flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench install-bench-fault pools-bench \
+    pools-bench-fault equivalence
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
-	set -o pipefail; $(MAKE) --no-print-directory flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench \
-	    install-bench-fault pools-bench pools-bench-fault equivalence 2>&1 \
-	    | tee build/signoff/own_checks.log
+	$(MAKE) --no-print-directory finish
 	status=0; \
+	( set -o pipefail; $(MAKE) --no-print-directory -j 3 $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log \
+	    | sed -u 's/^/own checks: /' ) & own=$$!; \
 	$(call signoff_command,$(SIGNOFF_CONFIG),full,$(1)) || status=1; \
+	wait $$own || { echo "signoff: an own check failed (build/signoff/own_checks.log)"; status=1; }; \
 	$(call signoff_summary,full); \
 	exit $$status
 endef
