@@ -528,6 +528,17 @@ give hold at FF.
      - 0
      - 13,301
      - `trial-1200 <trial-1200.rst>`_
+   * - ``release-2.0``
+     - 40
+     - rebuild of release 2.0, release bar, clean extract of d3e9c64
+     - 87,914
+     - 61.8
+     - 0.0
+     - 9.1
+     - 3
+     - 0
+     - 13,301
+     - `release-2.0-rebuild <release-2.0-rebuild.rst>`_
    * - ``r21-trial-1``
      - 40
      - GDS, SRAM clock gates
