@@ -572,6 +572,17 @@ give hold at FF.
      - \-
      - 13,456
      - `trial-1200-lp <trial-1200-lp.rst>`_
+   * - ``r21-record``
+     - 40
+     - full sign-off with --record, release 2.1
+     - 88,586
+     - 47.4
+     - 0.0
+     - 7.7
+     - 1
+     - 0
+     - 13,456
+     - `trial-1200-lp <trial-1200-lp.rst>`_, excerpt in ``r21-record/``
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -7,159 +7,170 @@ and queues the request for one of eight responder pipelines. A rebalance
 engine moves hot buckets to cold pools one at a time, and a redirect table
 with park buffers keeps each initiator's requests in order while a bucket
 moves. The block `plb` is built flat on ASAP7 at the SS corner under a
-long-life grade, with 40 pools and 20 SRAM macros. Release 2.0 runs it at
-1.2 GHz. Releases 1.0 and 1.1 ran at 1.1 GHz.
+long-life grade, with 40 pools and 20 SRAM macros, at 1.2 GHz. Release 2.1
+is release 2.0 with a clock gate in front of every SRAM clock pin, for less
+power. Releases 1.0 and 1.1 ran at 1.1 GHz.
 
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `r2-final` (runs/trial-1200.rst), which is the layout
-of release 2.0, with the supply grid left out.
+routed layout of run `r21-trial-2` (runs/trial-1200-lp.rst), which is the
+layout of release 2.1, with the supply grid left out.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the function of release 1.1 closed at 1.2 GHz (833 ps) at SS
-(0.63 V, 100 C) under the same long-life grade, as a new implementation
-from synthesis to GDS in the outline of release 1.0. What changed:
+Release 2.1 keeps the function, the cycle behaviour, the clocks, the modes,
+the ports, the outline, the pins and the pin order of release 2.0, and the
+testbench stays fixed. It is a new implementation from synthesis to GDS,
+signed off with `signoff/plb_1200_lp.toml`, whose limits are those of 2.0
+with a goal added: at most 120 mW on the workload (2.0: 170.6 mW). What
+changed:
 
-* The `MIN_GAP` register of 1.1 is part of the mainline RTL, and the
-  testbench of 1.1 is fixed for 2.0, so the cycle behaviour is that of 1.1:
-  six cycles from accept to `rspN_valid`, a transfer exactly three cycles
-  after a returned credit, and 3.85 requests per cycle at 40 pools.
-* The core period is set once, at 0.833 ns in `design.json`. The constraints
-  read it there and bound the crossings and resets at 800 ps.
-* The redirect match of L3 is split around the L2 register: the compare
-  against all 32 entries runs beside the SRAM read and registers a one-hot
-  hit, which a request that waits in L3 refreshes at every edge, and a bypass
-  covers the entry installed at the last edge (doc/plan.rst, section Lane
-  pipeline). RTL assertions compare the result with a full compare in every
-  simulation, and a bench of its own (`tests/bench/plb_install_tb.sv`) lands
-  installs on every cycle of a stalled lane (doc/design_review.rst, H1 to H5).
-* The flow repairs hold after the clock tree and on the routed, extracted
-  layout only, and no longer on global routes, which had put 1,662 hold
-  buffers on port paths that did not need them (runs/trial-1200.rst).
-* The outline, every pin and the pin order equal those of release 1.0, which
-  `make views-equal-1.0` checks, so the chip's floorplan takes 2.0 unchanged
-  (doc/integration.rst, section Release 2.0).
+* Each of the 28 SRAM clock pins has its own clock gate inside the macro's
+  wrapper: 8 ownership gates enabled as the macro is, 4 park gates that run
+  while the lane's L4 holds a park request or its release is open, and a read
+  and a write gate on each of the 8 counter regfiles. The gates are open in
+  scan shift, and an assertion in each wrapper checks in every simulation
+  that no macro is enabled while its gate is closed (doc/plan.rst, section
+  Release 2.1; doc/design_review.rst, P1 to P3).
+* The macro gates are `ICGx8DC` cells, placed in the halo beside their pins,
+  and the tree builder balances them with the registers. Register clock gates
+  now stand among the registers that they clock, which removed five clock
+  transition misses behind a pool FIFO gate (runs/trial-1200-lp.rst).
+* Power on the workload fell from 170.6 to 94.9 mW, almost all of it on
+  the macros' clock pins (table below).
+* A third bench, `tests/bench/plb_pools_tb.sv`, fills every pool FIFO under
+  traffic, runs `MIN_GAP` at 1, 2 and 0xFFFF with a `WINDOW` of 65,535 and
+  holds a request in L4 through a pass. It kills mutant 97, which survived in
+  2.0 (tb/README.rst, section Pools bench).
+* The interface now states that a bucket's sampled load stops at 1,023, which
+  the RTL of every release does, and the reference model follows it.
+* CI runs the simulation checks beside the layout, and `make signoff` runs
+  the own checks beside the sign-off command.
 
-Release 2.0 is signed off on the layout of run `r2-final`.
-`signoff run signoff/plb_1200.toml --record` on the build of commit
-`8cb57e2` (run `r2-record`, 133.5 minutes, at most 20.7 GiB) gave
+Release 2.1 is signed off on the layout of run `r21-trial-2`.
+`signoff run signoff/plb_1200_lp.toml --record -j 8` on the build of commit
+`6e578c8` (run `r21-record`, 112.6 minutes, at most 27.3 GiB) gave
 
-    SIGNOFF PASS plb_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-in both modes at every corner, and wrote its 17 figures to
-`runs/signoff.csv` beside those of 1.0 and the ECO. Every own check passed on
-the same layout: scan shift through every chain, the four-state reset
-check, skew and insertion, clock layers, SLVT, floorplan, pin order and its
-equality with 1.0, equivalence of the final netlist with the RTL, the install
-bench and the views, each also shown failing on its damaged input.
-
-`make signoff` from a clean checkout of commit `9b96dc8`, with `build/`
-linked to an empty folder and an empty home folder, rebuilt the same
-synthesized netlist and clock tree, and its own checks all passed again.
-Its sign-off step asked for the release bar and a new record in one run,
-which the command refuses, so the record was committed from run `r2-record`
-(commit `d3e9c64`) and the release bar ran on that clean build (run
-`r2-release`, `signoff run signoff/plb_1200.toml --release`, 95.7 minutes,
-at most 27.6 GiB with `-j 8`):
-
-    SIGNOFF PASS plb_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-with the record passing on all 17 figures and the 8 planted faults caught.
-Release 2.0 is commit `d3e9c64` of that run; later commits change only the
-README, runs/, doc/ and the testbench notes (tb/README.rst).
+in both modes at every corner, with the power goal met (94.9 mW against
+120), and wrote its 15 figures to `runs/signoff.csv` beside those of the
+earlier releases. Every own check passed on the same layout (scan shift
+through every chain, the four-state reset check, skew and insertion with the
+SRAM pins, clock layers, SLVT, floorplan, the layout gate, pin order and its
+equality with 1.0, the views, the install and pools benches, equivalence of
+the final netlist with the RTL), each also shown failing on its damaged
+input. The release bar from a clean checkout is described below.
 
 What stays open, with its reason:
 
-* Mutant 97 (`fifo_ready[22]` stuck at 1 in the crossbar) survives: no run
-  of either bench fills pool 22's FIFO under traffic (tb/README.rst, section
-  Surviving mutants). Mutants 18 and 110 survive as in 1.0, argued there to
-  change no port or register.
-* The fixed testbench's scoreboard alone passes the planted fault of a hit
-  held while L3 waits. The RTL assertions catch it in the testbench, and the
-  install bench fails on it, but it was not run with the assertions off, so
-  whether its port checks alone catch the fault on the 2.0 RTL was not seen.
-* The open items of 1.1 that touch `MIN_GAP` stay: no status register shows
-  a pass stopped by the gap (doc/design_review.rst, G1); values 1 and 2, and
-  0xFFFF at a `WINDOW` of 65,535, are tested on the reference model only; the
-  saturation of a bucket's sampled load at 1,023 is not stated in the
-  interface; and a request that waits in its L4 stage across a pass is stated
-  but not tested.
+* Mutants 18 and 110 survive, argued in tb/README.rst (section Surviving
+  mutants) to change no port or register. The release count uses the design's
+  own bench alone, which still leaves mutant 97 as well (29 of 30, 18 of 20).
+* The redirect table's registers, about 2.4 mW on the workload, were not
+  gated: the goal is met by a wide margin, and they feed the one-cycle
+  redirect match of L3 (runs/trial-1200-lp.rst).
+* The open items of 1.1 on `MIN_GAP` that remain: no status register shows a
+  pass stopped by the gap (doc/design_review.rst, G1).
 * SRAM timing and power rest on typical-only views of the macros, so paths
   through them and the power and IR figures are estimates.
-* The protocol models were not run again for 2.0, since the migration
-  protocol is unchanged. The rebuild of release 1.0 alone
-  (`make release-rebuild RELEASE=1.0`) was not run, because the rebuild of
-  1.1 rebuilt 1.0 on the way.
-* No single `make signoff` of the release commit gave the verdict: the
-  clean-checkout run built the layout and passed every own check, and the
-  release bar then ran on its build as a run of its own (above).
+* The protocol models were not run again, since the migration protocol is
+  unchanged since release 1.0.
 
 ## Targets and results
 
-Figures of release 2.0 come from run `r2-record`, and those of release 1.1
-from run `signoff-10` (the layout of 1.0 with the ECO), unless the last
-column names another run. The own checks of 2.0 ran on the same layout.
+Figures of release 2.1 come from run `r21-record` on the layout of
+`r21-trial-2`, with the own checks on the same layout, and those of release
+2.0 from run `r2-record`, unless the last column names another run.
 
-| Target | Limit of 2.0 | Release 2.0 | Release 1.1 | Source |
+| Target | Limit of 2.1 | Release 2.1 | Release 2.0 | Source |
 | --- | --- | --- | --- | --- |
-| Core period at SS | 0.833 ns | 0.833 ns | 0.909 ns | design list, sign-off `sdc` |
+| Power on the workload | at most 120 mW (2.1 only) | 94.9 mW (estimate) | 170.6 mW (estimate) | sign-off `power`, `goals` |
+| Core period at SS | 0.833 ns | 0.833 ns | 0.833 ns | design list, sign-off `sdc` |
 | Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | 6 | testbench `test=latency` |
 | Credit to transfer, no credits left | exactly 3 cycles | 3 | 3 | testbench `test=stalls` |
-| Cells | about 85,000 (ceiling 170,000) | 73,022 synthesized, 87,914 placed | 74,718 synthesized, 88,171 placed | sign-off `size` |
-| Setup at SS, grade derates, OCV | at least 0 | +61.8 ps | +35.7 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +25.4 ps SS, +9.1 ps FF | +16.0 ps SS, +5.6 ps FF | sign-off `slack` |
-| Crossings and resets, longest bound | at most 0.8 ns (0.9 ns at 1.1 GHz) | 0.8 ns | 0.9 ns | sign-off `sdc` |
+| Cells | about 85,000 (ceiling 170,000) | 73,174 synthesized, 88,586 placed | 73,022 synthesized, 87,914 placed | sign-off `size` |
+| Setup at SS, grade derates, OCV | at least 0 | +47.4 ps | +61.8 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +24.0 ps SS, +7.7 ps FF | +25.4 ps SS, +9.1 ps FF | sign-off `slack` |
+| Crossings and resets, longest bound | at most 0.8 ns | 0.8 ns | 0.8 ns | sign-off `sdc` |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
 | Coverage, lines and branches | 90% each | 99.4%, 98.5% | 99.4%, 98.5% | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20, and 4 of 4 planted in the patch | sign-off `mutants` |
-| Planted faults | each fails its check | 8 of 8 (run `r2-release`) | 4 of 4 | sign-off `faults` |
-| Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | no pin over | sign-off `electrical` |
-| Clock transition | 75 ps | no pin over (39 ps at the register pins at TT, the command's figure) | no pin over (36 ps) | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3%, with 3.3, 2.2 and 1.65 mW per SRAM | 2.05% VDD, 1.52% VSS | 1.92% VDD, 1.34% VSS (3, 2 and 1.5 mW) | sign-off `ir` |
-| Power on the workload | reported | 170.6 mW, 141.5 mW of it the SRAMs (estimate) | 155.7 mW (estimate) | sign-off `power` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 (own bench alone 18 of 20) | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Planted faults | each fails its check | 9 of 9 | 8 of 8 (run `r2-release`) | sign-off `faults` |
+| Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | no pin over | sign-off `electrical`, `make gate` |
+| Clock transition, SRAM clock pins included | 75 ps | no pin over | no pin over | `make gate`, sign-off `clocks` |
+| Static IR drop per rail | at most 3%, with 3.3, 2.2 and 1.65 mW per SRAM | 1.03% at most | 2.05% VDD, 1.52% VSS | sign-off `ir` |
 | Die area, outline of 1.0 | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | 52,390 um2 | sign-off `goals` |
-| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 60.7% routed (the command's measure 59.2%) | 60.4% routed (the command's 59.0%) | flow report |
-| SLVT share of cells | at most 28% | 11.0% | 1.9% | `make slvt` |
-| Clock skew, own measure | 60 ps | 39.0 ps at SS, 26.2 ps at FF | 35.0 ps at SS, 26.6 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 326 ps at SS, 197 ps at FF | 300 ps at SS, 184 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 98.2% | 97.5% | `make clock-layers` |
+| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 61.0% routed (the command's measure 59.5%) | 60.7% routed (59.2%) | flow report |
+| SLVT share of cells | at most 28% | 6.3% | 11.0% | `make slvt` |
+| Clock skew, own measure, SRAM pins included | 60 ps | 43.6 ps at SS, 33.4 ps at FF | 39.0 ps at SS, 26.2 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 304 ps at SS, 188 ps at FF | 326 ps at SS, 197 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 97.2% | 98.2% | `make clock-layers` |
 | Scan shift through every chain | all 8 chains | pass | pass | `make scan-sim` |
 | No control output unknown after reset | none | pass | pass | `make xcheck` |
-| Installs while a lane waits in L3 (review H1) | every run passes, the planted fault fails | 3 of 3, fault caught | not run (no split L3) | `make install-bench`, `make install-bench-fault` |
-| Final netlist equal to the RTL | proved | proved | proved, against the patched RTL | `make equivalence` |
+| Installs while a lane waits in L3 (review H1) | every run passes, the planted fault fails | 3 of 3, fault caught | 3 of 3, fault caught | `make install-bench`, `make install-bench-fault` |
+| Full pool FIFOs, `MIN_GAP` extremes, L4 across a pass | every run passes, mutant 97 fails | 10 of 10, both fill runs fail on it | not run (no bench) | `make pools-bench`, `make pools-bench-fault` |
+| Final netlist equal to the RTL | proved | proved | proved | `make equivalence` |
 | Layout gate | no failed item | 23 of 23 | 23 of 23 | `make gate` |
 | Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952 | `make pins` |
-| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal | `make views-equal-1.0` (1.1: `make eco-views-equal`) |
-| Hand-off views | every check | pass, every model arc within 1% | pass, model arcs of the ring outputs open | `make views` |
-| Protocol models | no error, under 5 minutes | not rerun (the protocol is unchanged) | pass (46 s, 140 s, 78 s) | `make model` and `make model-faults`, run on commit `44d829c` |
+| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal | `make views-equal-1.0` |
+| Hand-off views | every check | pass, every model arc within 1% | pass, every model arc within 1% | `make views` |
 
-SRAM timing and power rest on typical-only views of the macros, so paths
-through them and the power figures are estimates.
+Power by part, from `power/instances.tsv` of run `r21-power` on the same
+layout and of run `r2-record`, summed by `scripts/power_parts.py` with each
+SRAM's stated power:
+
+| Part | Release 2.1 (mW) | Release 2.0 (mW) |
+| --- | --- | --- |
+| Ownership SRAMs, 8 | 13.57 | 26.96 |
+| Park SRAMs, 4 | 0.52 | 13.43 |
+| Counter regfiles, 8 | 3.62 | 52.72 |
+| Stated SRAM power of the limits | 48.40 | 48.40 |
+| SRAM and register clock gates | 0.10 | 0.04 |
+| Clock tree buffers | 4.61 | 5.05 |
+| Registers | 11.21 | 11.34 |
+| Other logic | 12.86 | 12.64 |
+| Whole block | 94.87 | 170.58 |
+
+## Release 2.0
+
+Release 2.0 is the function of release 1.1 closed at 1.2 GHz (833 ps), as a
+new implementation in the outline of release 1.0: `MIN_GAP` merged into the
+mainline, the period set once in `design.json`, the redirect match of L3
+split around the L2 register with a bypass for the last install (doc/plan.rst,
+section Lane pipeline; doc/design_review.rst, H1 to H5), and hold repaired
+only after the tree and on the routed layout. It is signed off on the layout
+of run `r2-final`: `signoff run signoff/plb_1200.toml --record` (run
+`r2-record`) gave `SIGNOFF PASS plb_1200: 29 passed`, and the release bar on
+a clean build of commit `d3e9c64` (run `r2-release`) `SIGNOFF PASS plb_1200:
+30 passed`. Its rebuild from that commit passes again (below).
 
 ## Earlier releases
 
-Releases 1.0 and 1.1 stay buildable from their release commits. `make
-release-rebuild RELEASE=1.0` or `RELEASE=1.1` extracts the commit into
+Releases 1.0, 1.1 and 2.0 stay buildable from their release commits. `make
+release-rebuild RELEASE=NAME` extracts the commit into
 `build/release-NAME/source`, links its `build/` to `build/release-NAME/build`,
 and runs that commit's own `make signoff` there with an empty home folder,
-under the limits and scripts that it was released with. The folder lies
-beside no fixed set of limits, so that run's `lock` check has nothing to
+under the limits and scripts that it was released with (for 2.0 with
+`SIGNOFF_ARGS=--release`, since its commit carries its record). The folder
+lies beside no fixed set of limits, so that run's `lock` check has nothing to
 compare and reads as not applicable.
 
 | Release | Commit | Held to |
 | --- | --- | --- |
 | 1.0 | `31c97b8` (tag `v1.0`) | SIGNOFF PASS of `signoff/plb.toml` (run `signoff-7`), and the synthesized netlist and routed DEF of `runs/release-1.0.sha256` |
 | 1.1 | `774fefd` (tag `v1.1`) | SIGNOFF PASS of `signoff/plb.toml` and `signoff/plb_eco.toml` (runs `signoff-9` and `signoff-10`), and the 1.0 hashes above, which its `make signoff` checks on the way |
+| 2.0 | `d3e9c64` | SIGNOFF PASS of the release bar of `signoff/plb_1200.toml` with its record of 17 figures (run `r2-record`: setup +61.8 ps, hold +9.1 ps, 170.58 mW, 73,022 synthesized cells) |
 
-Run `release-1.1` (runs/release-1.1-rebuild.rst) made `make release-rebuild
-RELEASE=1.1` once: the netlist and DEF of 1.0 were rebuilt equal to the
-hashes, every own check of both layouts passed, and the sign-off command gave
-`SIGNOFF PASS plb: 29 passed` and `SIGNOFF PASS plb_eco: 30 passed`, with
-both records passing on 17 of 17 figures. A rebuild of 1.1 took about four
-hours on a shared machine and needs up to 22.4 GiB in one sign-off run.
+Run `release-1.1` (runs/release-1.1-rebuild.rst) rebuilt 1.1, and 1.0 on the
+way, with `SIGNOFF PASS plb: 29 passed` and `SIGNOFF PASS plb_eco: 30
+passed`. Run `release-2.0` (runs/release-2.0-rebuild.rst) rebuilt 2.0: one
+`make signoff SIGNOFF_ARGS=--release` of its commit gave `SIGNOFF PASS
+plb_1200: 29 passed`, with the record passing on 17 of 17 figures and every
+own check passing, in 163 minutes with 19.0 GiB at most, on a machine shared
+with other runs.
 
 ## Tools
 
@@ -175,27 +186,29 @@ models, outside CI).
 
     make ci
 
-This is what `.ci/run` calls. It runs the reference model's tests, the
-sign-off command's lock, design, testbench, coverage and mutants checks, the
-install bench and its planted fault, the flow at full size to the GDS with
-the routed repair stage and its timing reports, the floorplan, scan, clock,
+This is what `.ci/run` calls. It runs two sides at once, each output line
+marked by its side. The simulation side runs the reference model's tests, the
+sign-off command's lock, design, testbench and coverage checks, the install
+and pools benches with their planted faults, and the mutant check. The layout
+side runs the flow at full size to the GDS with the routed repair stage and
+its timing reports, and then, three at a time, the floorplan, clock,
 clock-layer and SLVT checks, the layout gate, the hand-off views, the pin
 order and its equality with release 1.0, each own check once more on a
-damaged input to see it fail, the equivalence proof of the final netlist,
-and the early sign-off of the constraints and taps on the placed layout.
-`.ci/run` passed in a fresh clone of commit `d3e9c64`, with no `build/` and
-an empty home folder, in 36 minutes, while the release bar of 2.0 ran beside
-it on the same machine. It was not timed on an idle machine for 2.0; the CI of
-releases 1.0 and 1.1 took 12 to 16 minutes.
+damaged input to see it fail, the equivalence proof of the final netlist, and
+the early sign-off of the constraints and taps on the placed layout.
+`.ci/run` passed in a fresh clone of commit `9dcccd8`, with no `build/` and an
+empty home folder, in 23 minutes 43 seconds, while the rebuild of release 2.0
+ran beside it on the same machine (2.0's CI took 36 minutes).
 
-`make signoff` rebuilds everything from a clean checkout, runs the own
-checks, and then runs the whole sign-off command on `signoff/plb_1200.toml`,
-with a summary and the run's peak memory and time in
-`build/signoff/summary.txt`. `SIGNOFF_ARGS=--release` makes that run the
-release bar. The command compares the main figures with `runs/signoff.csv`;
-after a change that moves them, `make signoff-record` renews the file, and
-the commit that lands it names the change. `make views` writes the hand-off
-views into `build/views` (doc/integration.rst, section Hand-off views).
+`make signoff` rebuilds everything from a clean checkout, and runs the own
+checks (the CI's, the scan shift simulation and the four-state reset check)
+beside the whole sign-off command on `signoff/plb_1200_lp.toml`, with a
+summary and the run's peak memory and time in `build/signoff/summary.txt`.
+`SIGNOFF_ARGS=--release` makes that run the release bar. The command compares
+the main figures with `runs/signoff.csv`; after a change that moves them,
+`make signoff-record` renews the file, and the commit that lands it names the
+change. `make views` writes the hand-off views into `build/views`
+(doc/integration.rst, section Hand-off views).
 
 ## Layout of the repository
 
@@ -210,9 +223,9 @@ views into `build/views` (doc/integration.rst, section Hand-off views).
 | `constraints/` | SDC by mode (`func`, `shift`), clock and interface, and the period read from the design list |
 | `flow/` | Layout stages in OpenROAD commands, the routed repair, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
-| `signoff/` | Sign-off configuration, the limits of both grades and open items |
-| `tests/` | Own checks: install bench, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate and the view checks |
-| `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, and the report excerpts |
+| `signoff/` | Sign-off configuration, the limits of every grade and open items |
+| `tests/` | Own checks: install and pools benches, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate and the view checks |
+| `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, power by part, and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
 Build output goes to `build/`, which starts empty. Make it a link to an empty
