@@ -283,13 +283,13 @@ Murphi models are in model/protocol.
        74 ps less hold on every SRAM input at FF.
      - high
      - The macro gates use ``ICGx8DC`` (``DRIVE`` 8 of ``plb_clock_gate``),
-       about 50 ps of transition at SS into the pin. Placement puts each gate
+       about 45 ps of transition at SS into the pin by its table. Placement puts each gate
        in the halo on its pin's side, level with the pin, and the tree builder
        balances the gate's output with the registers by taking the gate's
        clock from an earlier point of the tree.
      - ``make check-clock``, ``make clock-layers``, ``make gate`` (design
        rules) and the sign-off checks ``clocks`` and ``electrical`` on the
-       layout of 2.1 (runs/README.rst, runs ``r21-*``).
+       layout of 2.1 (runs ``r21-trial-2`` and ``r21-record``).
    * - P2
      - A park gate enabled while the lane's L4 holds a request runs almost
        always: at 3.85 requests per cycle L4 is valid in 96% of cycles, so
@@ -299,7 +299,7 @@ Murphi models are in model/protocol.
        release is open, both from flops. The park write enable itself waits
        for the crossbar grant and comes too late in the cycle for the gate.
      - Sign-off power check on the first routed layout of 2.1, with the
-       park macros' share in ``power/instances.tsv`` (runs/power-21.rst).
+       park macros' share in ``power/instances.tsv`` (runs/trial-1200-lp.rst).
    * - P3
      - A planted fault that narrows the park gate in the last cycle of a
        release can never fire, because no park write happens there: a

@@ -553,6 +553,61 @@ clock, because a gate that the placer left 50 to 70 um from its registers
 (pool 30's FIFO) made its gated tree's root drive a long wire, which broke the
 75 ps clock transition after routing.
 
+Results of 2.1
+~~~~~~~~~~~~~~
+
+The flow is that of 2.0 with the two placement steps above. On the routed
+layout (run ``r21-trial-2``, runs/trial-1200-lp.rst) the SRAM clock pins
+arrive at 263 to 276 ps at SS without derates, within the registers' spread,
+and no clock pin breaks 75 ps. Skew is 43.6 ps at SS and 33.4 ps at FF
+(2.0: 39.0 and 26.2), insertion 304 and 188 ps, and the enables of the SRAM
+gates had 139 ps or more of slack at placement. The sign-off record (run
+``r21-record``) gives setup +47.4 ps at SS, hold +24.0 ps at SS and +7.7 ps at
+FF, and 94.9 mW on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2.0, ``r2-record`` (mW)
+     - 2.1, ``r21-power`` (mW)
+   * - Ownership SRAMs
+     - 26.96
+     - 13.57
+   * - Park SRAMs
+     - 13.43
+     - 0.52
+   * - Counter regfiles
+     - 52.72
+     - 3.62
+   * - Stated SRAM power of the limits
+     - 48.40
+     - 48.40
+   * - Clock gates
+     - 0.04
+     - 0.10
+   * - Clock tree buffers
+     - 5.05
+     - 4.61
+   * - Registers
+     - 11.34
+     - 11.21
+   * - Other logic
+     - 12.64
+     - 12.86
+   * - Whole block
+     - 170.58
+     - 94.87
+
+The SRAMs' own power (clock pins, accesses and leakage) fell from 93.1 to
+17.7 mW, close to the plan's estimate of 12 mW on the ownership pins, under
+1 mW on the park pins and about 3 mW on the counter pins. The standard cells
+stayed at about 29 mW. The workload's activity shows the redirect table's
+1,517 registers, which change only at installs, as the largest group clocked
+without a change (2.4 mW). They were left ungated, because the goal is met by
+25 mW and those registers feed the one-cycle redirect match of L3. The table
+is summed by ``scripts/power_parts.py`` from ``power/instances.tsv``.
+
 Floorplan
 ---------
 
