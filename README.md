@@ -44,7 +44,7 @@ changed:
   holds a request in L4 through a pass. It kills mutant 97, which survived in
   2.0 (tb/README.rst, section Pools bench).
 * The interface now states that a bucket's sampled load stops at 1,023, which
-  the RTL of every release does, and the reference model follows it.
+  the RTL already did in 2.0, and the reference model follows it.
 * CI runs the simulation checks beside the layout, and `make signoff` runs
   the own checks beside the sign-off command.
 
