@@ -583,6 +583,17 @@ give hold at FF.
      - 0
      - 13,456
      - `trial-1200-lp <trial-1200-lp.rst>`_, excerpt in ``r21-record/``
+   * - ``r21-release``
+     - 40
+     - release bar of 2.1, clean checkout of c2012dd
+     - 88,586
+     - 47.4
+     - 0.0
+     - 7.7
+     - 1
+     - 0
+     - 13,456
+     - `trial-1200-lp <trial-1200-lp.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

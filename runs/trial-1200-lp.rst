@@ -135,3 +135,20 @@ their registers feed the one-cycle redirect match of L3.
 
 Not checked here: the power of the SRAMs rests on their typical views and the
 stated power of the limits, so it is an estimate, as the command notes.
+
+Sign-off
+--------
+
+``signoff run signoff/plb_1200_lp.toml --record -j 8`` on the build of
+``6e578c8`` (run ``r21-record``, 112.6 minutes, 27.3 GiB) and the release bar,
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ``c2012dd``
+(run ``r21-release``, 121 minutes in all, the command 116.5 minutes at
+``-j 8`` and 27.9 GiB), both on the layout of ``r21-trial-2``, which the clean
+checkout rebuilt with the same netlist and DEF::
+
+    SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup +47.4 ps at SS, hold +24.0 ps at SS and +7.7 ps at FF, 94.868 mW, IR
+drop 1.03% at most, faults 9 of 9, record 17 of 17. Excerpts are in
+``r21-record/``.

@@ -61,7 +61,20 @@ through every chain, the four-state reset check, skew and insertion with the
 SRAM pins, clock layers, SLVT, floorplan, the layout gate, pin order and its
 equality with 1.0, the views, the install and pools benches, equivalence of
 the final netlist with the RTL), each also shown failing on its damaged
-input. The release bar from a clean checkout is described below.
+input.
+
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
+commit `c2012dd`, beside the fixed set of limits and testbench, with `build/`
+linked to an empty folder and an empty home folder (run `r21-release`),
+rebuilt the same synthesized netlist and routed DEF, passed every own check
+and every planted fault of the own checks, and gave
+
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
+and the planted faults on 9 of 9: 121 minutes in all, the sign-off command
+116.5 minutes at `-j 8` with 27.9 GiB at most. Release 2.1 is commit
+`c2012dd`; later commits change only the README, runs/ and doc/.
 
 What stays open, with its reason:
 
