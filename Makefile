@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
+.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan global spares place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -45,7 +45,9 @@ endef
 $(eval $(call layout_stage,floorplan,synth,floorplan,$(SYNTH_DIR)/plb.v,1_floorplan))
 $(eval $(call layout_stage,power,floorplan,power,$(FLOW_DIR)/1_floorplan.odb,2_power))
 $(eval $(call layout_stage,scan,power,scan,$(FLOW_DIR)/2_power.odb,3_scan))
-$(eval $(call layout_stage,place,scan,place,$(FLOW_DIR)/3_scan.odb,4_place))
+$(eval $(call layout_stage,global,scan,global,$(FLOW_DIR)/3_scan.odb,4_global))
+$(eval $(call layout_stage,spares,global,spares,$(FLOW_DIR)/4_global.odb,4_spares))
+$(eval $(call layout_stage,place,spares,place,$(FLOW_DIR)/4_spares.odb,4_place))
 $(eval $(call layout_stage,cts,place,cts,$(FLOW_DIR)/4_place.odb,5_cts))
 $(eval $(call layout_stage,route,cts,route,$(FLOW_DIR)/5_cts.odb,6_route))
 $(eval $(call layout_stage,eco,route,eco,$(FLOW_DIR)/6_route.odb,7_eco))

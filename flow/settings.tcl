@@ -62,6 +62,48 @@ set ring_chain 7
 
 set test_inputs {scan_en test_mode}
 set place_density 0.70
+
+set spare_full_mix {
+    flop SDFHx1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_L 4
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2 NOR2x1_ASAP7_75t_L 3
+    ao32 AO32x1_ASAP7_75t_L 2
+    oai22 OAI22x1_ASAP7_75t_L 2
+    ao221 AO221x1_ASAP7_75t_L 1
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    xor2 XOR2x1_ASAP7_75t_L 1
+    fastbuf BUFx2_ASAP7_75t_SL 2
+    fastinv INVx2_ASAP7_75t_SL 2
+    tielo TIELOx1_ASAP7_75t_L 2
+    tiehi TIEHIx1_ASAP7_75t_L 1
+}
+set spare_small_mix {
+    flop SDFHx1_ASAP7_75t_L 1
+    inv INVx1_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    ao32 AO32x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    fastbuf BUFx2_ASAP7_75t_SL 1
+    fastinv INVx2_ASAP7_75t_SL 1
+    tielo TIELOx1_ASAP7_75t_L 1
+    tiehi TIEHIx1_ASAP7_75t_L 1
+}
+set spare_full_rows 3
+set spare_small_rows 2
+set spare_small_channel 12.0
+set spare_reach 20.0
+set spare_reach_margin 0.5
+set spare_gate_clearance 1.0
+set spare_pin_clearance 1.0
+set spare_keepout_gap 0.5
+set spare_search_sites 40
+set spare_search_rows 8
+set spare_tie_limit 24
+set spare_cluster_span 6.0
+set spare_full_clusters 79
+set spare_small_clusters 12
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 10
