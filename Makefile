@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan global spares place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-fault gate gate-fault early flow clean
+.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan global spares place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-routed check-floorplan-fault spares-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -64,6 +64,27 @@ picture: finish
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# The same check on the routed layout
+check-floorplan-routed: finish
+	CHECK_DEF=$(FLOW_DIR)/final.def $(OPENROAD) flow/check_floorplan.tcl
+
+# Show the spare items failing on a placed layout with one cluster removed, and with a tie cell over 24 loads
+# Each damaged copy must fail its item, and the log of each copy is kept beside it.
+define spares_fault
+	SPARES_DAMAGE=$(1) SPARES_DEF=$(FLOW_DIR)/4_place.def SPARES_OUT=$(FLOW_DIR)/spares_$(1).def $(OPENROAD) tests/spares/damage.tcl \
+	    > $(FLOW_DIR)/logs/spares_$(1)_damage.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/spares_$(1)_damage.log; exit 1; }
+	grep '^damage:' $(FLOW_DIR)/logs/spares_$(1)_damage.log
+	if CHECK_DEF=$(FLOW_DIR)/spares_$(1).def $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/spares_$(1).log 2>&1; then \
+	    echo "spares-fault: the check passed the $(1) layout"; exit 1; \
+	fi
+	grep -E 'check: FAIL  $(2) \(' $(FLOW_DIR)/logs/spares_$(1).log || { echo "spares-fault: $(2) did not fail on the $(1) layout"; exit 1; }
+	rm $(FLOW_DIR)/spares_$(1).def
+endef
+spares-fault: place
+	mkdir -p $(FLOW_DIR)/logs
+	$(call spares_fault,removed,spare clusters)
+	$(call spares_fault,overloaded,spare tie loads)
 
 # Show the floorplan check failing on a flipped ownership SRAM
 check-floorplan-fault: place
@@ -157,7 +178,7 @@ gate-fault: gate
 	$(call gate_damage,open,routed nets)
 	$(call gate_damage,short,router violations)
 
-flow: timing check-floorplan check-floorplan-fault layout-checks gate gate-fault block-views views-fault pins-fault keepout-fault \
+flow: timing check-floorplan check-floorplan-routed check-floorplan-fault spares-fault layout-checks gate gate-fault block-views views-fault pins-fault keepout-fault \
     views-equal-1.0 views-equal-1.0-fault
 
 # Own simulation checks: four-state reset on the RTL, scan shift on the final netlist
