@@ -194,6 +194,30 @@ xcheck-fault:
 	SIMULATE_XCHECK='$(SIMULATE_XCHECK)' tests/xcheck/xcheck.sh $(CHECKS_DIR)/xcheck-fault $(CHECKS_DIR)/xcheck-fault/source; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "xcheck-fault: expected a failed check, got status $$status"; exit 1; fi
 
+# The clock gate alone elaborates with DRIVE 1 and 8 and with no other (review of 2.1), in Verilator as the sign-off
+# command runs it, where warnings stop nothing
+.PHONY: clock-gate-drive clock-gate-drive-fault
+CLOCK_GATE_DIR := $(CHECKS_DIR)/clock-gate
+CLOCK_GATE_ELABORATE := verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Mdir $(CLOCK_GATE_DIR) \
+    --top-module plb_clock_gate sim/kit_cells.sv rtl/plb_clock_gate.sv
+clock-gate-drive:
+	mkdir -p $(CLOCK_GATE_DIR)
+	for drive in 1 8; do \
+	    $(CLOCK_GATE_ELABORATE) -GDRIVE=$$drive > $(CLOCK_GATE_DIR)/drive$$drive.log 2>&1 \
+	        || { tail -20 $(CLOCK_GATE_DIR)/drive$$drive.log; echo "clock-gate-drive: DRIVE $$drive does not elaborate"; exit 1; }; \
+	    echo "clock-gate-drive: DRIVE $$drive elaborates"; \
+	done
+
+# Show that an unsupported DRIVE stops the elaboration
+clock-gate-drive-fault:
+	mkdir -p $(CLOCK_GATE_DIR)
+	if $(CLOCK_GATE_ELABORATE) -GDRIVE=2 > $(CLOCK_GATE_DIR)/drive2.log 2>&1; then \
+	    echo "clock-gate-drive-fault: DRIVE 2 elaborated"; exit 1; \
+	fi
+	grep -o 'plb_clock_gate: DRIVE 2 is not supported.*' $(CLOCK_GATE_DIR)/drive2.log
+	grep '^%Error-' $(CLOCK_GATE_DIR)/drive2.log
+	echo "clock-gate-drive-fault: DRIVE 2 stops the elaboration"
+
 # Installs that land while a lane waits in L3 behind a full L4, on the RTL
 .PHONY: install-bench install-bench-fault pools-bench pools-bench-fault
 install-bench:
@@ -478,7 +502,7 @@ release-rebuild: build-outside
 test: model-test bench
 
 .PHONY: ci-simulation ci-layout
-ci-simulation: test install-bench install-bench-fault pools-bench pools-bench-fault mutants
+ci-simulation: test clock-gate-drive clock-gate-drive-fault install-bench install-bench-fault pools-bench pools-bench-fault mutants
 
 ci-layout: finish
 	$(MAKE) --no-print-directory -j 3 flow equivalence early
