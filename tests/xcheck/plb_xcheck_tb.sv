@@ -4,8 +4,6 @@
 
 module plb_xcheck_tb;
 
-  localparam realtime CORE_HALF = 0.4545ns;
-  localparam realtime RING_HALF = 2.0ns;
   localparam int      RESET_CYCLES = 8;
   localparam int      RUN_CYCLES = 600;
   localparam int      REQUESTS = 8;
@@ -118,8 +116,23 @@ module plb_xcheck_tb;
     .test_mode         (test_mode)
   );
 
-  always #(CORE_HALF) core_clk = !core_clk;
-  always #(RING_HALF) ring_clk = !ring_clk;
+  // Clock periods of design.json, which xcheck.sh hands on as +period_ns (core_clk) and +ring_period_ns (ring_clk)
+  real core_period_ns = 0.0;
+  real ring_period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !(core_period_ns > 0.0)) begin
+      $fatal(1, "xcheck: no core_clk period, give +period_ns=NS");
+    end
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns) || !(ring_period_ns > 0.0)) begin
+      $fatal(1, "xcheck: no ring_clk period, give +ring_period_ns=NS");
+    end
+    $display("xcheck: core_clk period %0.3f ns, ring_clk period %0.3f ns", core_period_ns, ring_period_ns);
+    fork
+      forever #(core_period_ns / 2.0) core_clk = !core_clk;
+      forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
+    join
+  end
 
   // Checking starts in the last cycle of each reset, when the synchronizers have long passed it on.
   logic core_checking = 1'b0;
