@@ -17,7 +17,7 @@ SIMULATE = poppy sim --top plb_tb
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = eqcheck --config
 
-# Four-state reset check on the RTL: file list last
+# Four-state reset check on the RTL: file list, then plusargs
 SIMULATE_XCHECK = poppy sim --threads $(THREADS) --seed 1 --top plb_xcheck_tb -f
 
 # Scan shift on the netlist, cell timing off: file list last
