@@ -10,7 +10,8 @@ release 2.0, the 1.2 GHz grade, was reviewed from the requirements, the plan,
 the limits of the new grade, the fixed testbench and the released project,
 and added cases H1 to H5. The plan of release 2.1, the SRAM clock gates,
 was reviewed from the requirements, the plan and the new limits, with the
-implementation of 2.0 for facts, and added cases P1 to P3. Each row gives the failing
+implementation of 2.0 for facts, and added cases P1 to P3. A review of
+release 2.1 itself added P4 and P5. Each row gives the failing
 case, its severity, the fix that the plan now carries, and the test or run
 that covers it. Testbench runs are named by their plusargs (tb/README.rst).
 Murphi models are in model/protocol.
@@ -310,3 +311,25 @@ Murphi models are in model/protocol.
        release, a case that every run with a migration reaches.
      - Planted fault ``tests/faults/park_gate_last_read.patch``, which fails
        ``test=migrate`` on the wrapper assertion.
+   * - P4
+     - ``plb_clock_gate`` took any ``DRIVE`` other than 8 as ``ICGx1``
+       without a word, so a wrapper with a wrong drive, such as 2, would
+       have put an x1 gate on a macro clock pin.
+     - low
+     - Only ``DRIVE`` 1 (``ICGx1``) and 8 (``ICGx8DC``) elaborate. Any other
+       value reaches an ``$error`` in a generate branch, beside an instance
+       of a missing module, which stops Verilator too, where the ``$error``
+       is only a warning. The synthesized netlist stays that of 2.1, byte
+       for byte.
+     - ``make clock-gate-drive`` and ``make clock-gate-drive-fault`` in CI
+       (Verilator); gatesyn and poppy also stop on ``DRIVE`` 2.
+   * - P5
+     - The four-state reset check ran ``core_clk`` at the 1.1 GHz period
+       (0.909 ns) and ``ring_clk`` at a fixed 4 ns, not at the periods of
+       ``design.json``.
+     - low
+     - ``tests/xcheck/xcheck.sh`` reads ``period_ns`` of both clocks from the
+       ``design.json`` that it is given and passes them to the bench as
+       ``+period_ns`` and ``+ring_period_ns``. The script stops if either
+       clock is missing, and the bench if either plusarg is.
+     - ``make xcheck`` (core at 0.833 ns) and ``make xcheck-fault``.

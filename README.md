@@ -74,7 +74,9 @@ and every planted fault of the own checks, and gave
 with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
 and the planted faults on 9 of 9: 121 minutes in all, the sign-off command
 116.5 minutes at `-j 8` with 27.9 GiB at most. Release 2.1 is commit
-`c2012dd`; later commits change only the README, runs/ and doc/.
+`c2012dd`; later commits change the README, runs/, doc/ and the Makefile, and
+fix two review findings of 2.1 (doc/design_review.rst, P4 and P5) with the
+synthesized netlist unchanged, byte for byte.
 
 What stays open, with its reason:
 
@@ -201,10 +203,11 @@ models, outside CI).
 
 This is what `.ci/run` calls. It runs two sides at once, each output line
 marked by its side. The simulation side runs the reference model's tests, the
-sign-off command's lock, design, testbench and coverage checks, the install
-and pools benches with their planted faults, and the mutant check. The layout
-side runs the flow at full size to the GDS with the routed repair stage and
-its timing reports, and then, three at a time, the floorplan, clock,
+sign-off command's lock, design, testbench and coverage checks, the
+elaboration of the clock gate with `DRIVE` 1 and 8 and its stop on 2, the
+install and pools benches with their planted faults, and the mutant check.
+The layout side runs the flow at full size to the GDS with the routed repair
+stage and its timing reports, and then, three at a time, the floorplan, clock,
 clock-layer and SLVT checks, the layout gate, the hand-off views, the pin
 order and its equality with release 1.0, each own check once more on a
 damaged input to see it fail, the equivalence proof of the final netlist, and
