@@ -21,7 +21,7 @@ tool-check:
 	    command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 
-.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan global spares place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture check-floorplan check-floorplan-routed check-floorplan-fault spares-fault gate gate-fault early flow clean
+.PHONY: signoff signoff-record signoff-release tool-check all test ci model model-faults model-test bench mutants grade synth floorplan power scan global spares place cts route eco finish check-clock check-clock-fault clock-layers clock-layers-fault slvt slvt-fault layout-checks timing picture picture-spares check-floorplan check-floorplan-routed check-floorplan-fault spares-fault gate gate-fault early flow clean
 
 all: flow
 
@@ -61,6 +61,14 @@ timing: place
 picture: finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	convert $(FLOW_DIR)/plb.png -resize 600x doc/plb_layout.png
+
+# Picture of the spare clusters over the macros, the keep-out and the regions, from the placed layout
+# It needs a Python with the klayout module, which PYTHON_EXE names.
+SPARES_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+picture-spares: place
+	"$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module}" scripts/draw_spares.py $(FLOW_DIR)/4_place.def \
+	    $(FLOW_DIR)/4_spares_regions.tsv doc/plb_spares.png $(SPARES_LEFS)
 
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl

@@ -102,7 +102,7 @@ set spare_search_sites 40
 set spare_search_rows 8
 set spare_tie_limit 24
 set spare_cluster_span 6.0
-set spare_full_clusters 79
+set spare_full_clusters 78
 set spare_small_clusters 12
 set repair_slew_margin 10
 set repair_cap_margin 10

@@ -297,6 +297,9 @@ set cluster_id 0
 set counts [dict create full 0 small 0]
 set spare_cells 0
 set reach [expr {($spare_reach - $spare_reach_margin) * $dbu}]
+file mkdir $flow_dir
+set region_table [open $flow_dir/${stage_name}_regions.tsv w]
+puts $region_table "region\tkind\twest\tsouth\teast\tnorth\tcolumns\trows"
 foreach region $regions {
     lassign $region name kind west south east north
     set layout [dict get $layouts $kind]
@@ -309,13 +312,22 @@ foreach region $regions {
         set area [list $name $kind [expr {$west + $edge}] $south [expr {$east - $edge}] $north]
     }
     set avoid_halos [expr {$kind eq "full"}]
+    set skipped 0
     for {set j 0} {$j < $ny} {incr j} {
         for {set i 0} {$i < $nx} {incr i} {
             set x [expr {$west + ($east - $west) * ($i + 0.5) / $nx}]
             set y [expr {$south + ($north - $south) * ($j + 0.5) / $ny}]
 
-            # Move a point in the keep-out to its nearer side
+            # Leave out a cell that lies in the keep-out, and move a point in the keep-out to its nearer side
             lassign $keepout keep_west keep_south keep_east keep_north
+            set cell_west [expr {$west + ($east - $west) * $i / $nx}]
+            set cell_east [expr {$west + ($east - $west) * ($i + 1) / $nx}]
+            set cell_south [expr {$south + ($north - $south) * $j / $ny}]
+            set cell_north [expr {$south + ($north - $south) * ($j + 1) / $ny}]
+            if {$cell_west >= $keep_west && $cell_east <= $keep_east && $cell_south >= $keep_south && $cell_north <= $keep_north} {
+                incr skipped
+                continue
+            }
             set half [expr {[dict get $layout width] / 2 + $spare_keepout_gap * $dbu}]
             if {$x > $keep_west - $half && $x < $keep_east + $half && $y > $keep_south && $y < $keep_north} {
                 set x [expr {$x - $keep_west < $keep_east - $x ? $keep_west - $half : $keep_east + $half}]
@@ -329,9 +341,11 @@ foreach region $regions {
             incr cluster_id
         }
     }
-    puts [format "flow: spares %s %.1f x %.1f um, %d x %d %s clusters" $name [expr {double($east - $west) / $dbu}] \
-        [expr {double($north - $south) / $dbu}] $nx $ny $kind]
+    puts [format "flow: spares %s %.1f x %.1f um, %d x %d %s clusters, %d of them in the keep-out left out" $name \
+        [expr {double($east - $west) / $dbu}] [expr {double($north - $south) / $dbu}] $nx $ny $kind $skipped]
+    puts $region_table [join [list $name $kind {*}[lmap value [list $west $south $east $north] { format %.3f [expr {double($value) / $dbu}] }] $nx $ny] \t]
 }
+close $region_table
 puts "flow: $cluster_id spare clusters ([dict get $counts full] full, [dict get $counts small] small), $spare_cells cells"
 if {[dict get $counts full] != $spare_full_clusters || [dict get $counts small] != $spare_small_clusters} {
     error "the plan has $spare_full_clusters full and $spare_small_clusters small spare clusters"
