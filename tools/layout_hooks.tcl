@@ -1,10 +1,17 @@
 # Router-specific layout steps
 
-# Build the clock trees with a skew bound
+# Build the clock trees with a skew bound and a longest wire between tree cells
 # The tree builder trades skew for timing unless the bound is given.
-proc build_clock_trees {root_buffer buffers max_skew} {
+proc build_clock_trees {root_buffer buffers max_skew buffer_distance} {
     set_cts_config -apply_ndr none
-    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -apply_ndr none
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew \
+        -distance_between_buffers $buffer_distance -apply_ndr none
+}
+
+# Mend the router's markers and open rings of wire on a routed layout
+# Returns the count of markers that remain.
+proc mend_routing {} {
+    finish_route
 }
 
 # Extract routed wires for timing
