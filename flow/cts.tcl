@@ -12,7 +12,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Build the trees
-build_clock_trees BUFx24_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $cts_max_skew
+# A pool FIFO's gated tree once had one root buffer for leaves up to 70 um away on either side, and the farthest
+# leaf input broke the 75 ps clock transition after routing, so no tree wire may run longer than
+# cts_buffer_distance.
+build_clock_trees BUFx24_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    $cts_max_skew $cts_buffer_distance
 
 # Walk a clock net down through buffers, and clock gates if asked
 proc tree_nets {root {through_gates 0}} {

@@ -35,6 +35,11 @@ extract_routed $platform_dir/rcx_patterns.rules
 report_corner_slack repaired
 report_design_rules repaired
 
+# Open rings of wire
+# The router can leave a wire that closes on itself, such as an M1 ring at an SRAM clock gate, which the wiring
+# check counts as a fault.
+puts "flow: [mend_routing] router markers left after mending"
+
 # Check the routing again
 puts "flow: [check_routing $reports/eco_drc.rpt] router violations after repair"
 
