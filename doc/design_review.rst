@@ -11,7 +11,8 @@ the limits of the new grade, the fixed testbench and the released project,
 and added cases H1 to H5. The plan of release 2.1, the SRAM clock gates,
 was reviewed from the requirements, the plan and the new limits, with the
 implementation of 2.0 for facts, and added cases P1 to P3. A review of
-release 2.1 itself added P4 and P5. Each row gives the failing
+release 2.1 itself added P4 and P5. The plan of release 2.2, the spare
+cells, has a table of its own below. Each row gives the failing
 case, its severity, the fix that the plan now carries, and the test or run
 that covers it. Testbench runs are named by their plusargs (tb/README.rst).
 Murphi models are in model/protocol.
@@ -333,3 +334,69 @@ Murphi models are in model/protocol.
        ``+period_ns`` and ``+ring_period_ns``. The script stops if either
        clock is missing, and the bench if either plusarg is.
      - ``make xcheck`` (core at 0.833 ns) and ``make xcheck-fault``.
+
+Release 2.2, spare cells
+------------------------
+
+The plan of release 2.2 was reviewed from the requirements and the whole
+plan, with the floorplan script and the plan of 2.1 for facts. The SRAM rows
+were rebuilt from the floorplan script and distances measured on a 0.5 um
+grid. The IDs of this table count afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The north pairs leave channels of 10.01 um (park) and 10.00 um
+       (counters), and the two 5 um pin-side halos cover each one
+       completely, so no spare could stand there while the reach counts
+       their sites. The top site of the second counter channel (x 150.4,
+       y 202.9) was 33.5 um from the nearest permitted place, and 567 um2 of
+       channel sites were beyond 20 um of any, exactly where a later hold or
+       enable fix is most likely. The clock gap and the strip under the
+       counter row were not in the list of regions.
+     - high
+     - The regions include the clock gap and the strip under the counter
+       row, and the reach counts halo sites. A channel narrower than 12 um
+       gets small clusters in its middle, at least 1 um from each pin edge
+       and 1 um from every SRAM clock gate.
+     - Floorplan check items ``spare reach`` and ``spares clear of macros,
+       pin edges and SRAM clock gates`` on the placed and the routed layout
+       (``make check-floorplan``, ``make check-floorplan-routed``);
+       ``make spares-fault`` shows the reach failing with one channel
+       cluster removed.
+   * - S2
+     - 32,902 um2 of standard-cell sites against at most 800 um2 in a 20 um
+       Manhattan diamond need 41 clusters even if packed perfectly, and the
+       narrow regions need far more. Fifty clusters spread evenly reach
+       only 25.6 um.
+     - low
+     - The count is derived region by region (plan, section Cluster count):
+       78 full and 12 small clusters, 2,184 cells, 2.4% of the placed cells
+       and 1.7% of the cell area, 0.48 points more utilization. The check
+       holds that number.
+     - Floorplan check item ``spare clusters`` (count and mix), seen failing
+       on a placed layout with one cluster removed (``make spares-fault``).
+   * - S3
+     - A cluster of the first mix has 49 tied inputs, so two tie cells at 24
+       each leave one with 25 loads, which the timer's fanout check skips on
+       constant nets. A spare scan flop with every input tied (SE low)
+       loads 0 on each shift edge instead of SI, so its chain loses what
+       was shifted ahead of it. With SE on ``scan_en`` its QN drives the
+       next SI, and the planned open-output item fails on every spare flop.
+     - medium
+     - Three tie cells in each full cluster (at most 18 loads each) and two
+       in each small one (11 each). Spare flops have D on a ``TIELO``, SE on
+       ``scan_en``, SI and QN in the chain and CLK on the ungated tree, and
+       the open-output item leaves them out.
+     - Floorplan check items ``spare tie loads`` (seen failing with 51
+       loads on one tie, ``make spares-fault``), ``spare inputs on their own
+       ties`` and ``spare flops in chains on the ungated clock``; the scan
+       shift simulation through every chain with the 168 spare flops in it
+       (``make scan-sim``).

@@ -258,6 +258,28 @@ take again for 2.1:
 In scan shift (``test_mode`` high) every SRAM clock gate is open, as the
 register clock gates are, so the macros see the shift clock as before.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a
+later fix can be made as a metal-only change. The synthesized netlist, the
+function, the cycle behaviour, the clocks, the modes, the ports, the outline,
+the pins and the pin order are those of 2.1, so nothing at the boundary is
+expected to change (``make views-equal-1.0`` holds the outline, pins and pin
+order to those of release 1.0). What you must take again for 2.2:
+
+* Every view that carries the netlist or its timing, because the block is
+  laid out anew from placement on.
+* The scan chain lengths. The 168 spare flops stand in chains 0 to 6, so
+  those chains are 24 flops longer than in 2.1 (plan, section Results of
+  2.2).
+
+The block now carries 90 clusters of spare cells (2,184 cells, plan, section
+Release 2.2). Their inputs are tied, their gate outputs are open, and the
+spare flops load constants in capture. A metal-only change of the block keeps
+every cell in its place, so the chip's base layers stay valid, and only the
+block's views over its metal layers change.
+
 Hand-off views
 --------------
 

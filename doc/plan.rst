@@ -608,6 +608,207 @@ without a change (2.4 mW). They were left ungated, because the goal is met by
 25 mW and those registers feed the one-cycle redirect match of L3. The table
 is summed by ``scripts/power_parts.py`` from ``power/instances.tsv``.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells placed across the core, so that
+later fixes can be made as metal-only changes on its base layers. The RTL,
+the function, the cycle behaviour, the clocks, the modes, the ports, the
+outline, the pins and the pin order are those of 2.1, and the testbench
+stays fixed. The synthesized netlist of 2.1 is reused unchanged, and the
+implementation is new from placement to GDS. It is signed off with
+``signoff/plb_1200_lp.toml`` under the limits of 2.1, the 120 mW goal
+included.
+
+A metal-only change keeps every cell of the base in its place with its
+master, fill included, and changes only wires and vias, so any new gate must
+already be there. A threshold-voltage swap changes the implant masks, so the
+SLVT spares are the only fast cells that a later timing fix can use. Spares
+serve no function until a change connects them.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A full cluster holds 26 cells in three rows (3.56 by 0.81 um), and a small
+cluster 13 cells in two rows (2.43 by 0.54 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Full
+     - Small
+     - Reason
+   * - ``SDFHx1`` (LVT)
+     - 2
+     - 1
+     - The design's scan flop, for a new state bit
+   * - ``INVx1``
+     - 4
+     - 2
+     - The most used function of the netlist (16,620 inverters)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 and 3
+     - 2 and 2
+     - Any function, with inverters
+   * - ``AO32x1``
+     - 2
+     - 1
+     - The most used gate (14,755)
+   * - ``OAI22x1``
+     - 2
+     - 1
+     - The second gate (3,773)
+   * - ``AO221x1``
+     - 1
+     - \-
+     - The third gate (2,703), a mux with an enable
+   * - ``AOI22x1``, ``XOR2x1``
+     - 1 and 1
+     - \-
+     - A mux, and a compare or a parity bit
+   * - ``BUFx2``, ``INVx2`` (SLVT)
+     - 2 and 2
+     - 1 and 1
+     - Timing fixes, the only fast cells a metal-only change can add
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 2 and 1
+     - 1 and 1
+     - Ties for the inputs
+
+The counts of the netlist are those of the synthesized netlist of 2.1, by
+function, all drive strengths and flavors together. The plan's first mix had
+four ``NAND2`` and four ``NOR2`` gates and one ``AO32``. The netlist holds
+only 441 ``NAND2`` and 696 ``NOR2`` gates, so one of each gave way to a
+second ``AO32`` and an ``AO221``.
+
+Every input of a spare gate goes to a tie cell of its own cluster, taken in
+turn, and every spare flop's D to a low tie. A full cluster has 51 tied inputs
+on three ties (at most 18 loads each), and a small one 22 on two (11 each),
+against the grade's fanout of 24. Gate outputs stay open. A spare flop has SE
+on ``scan_en``, CLK on the ungated ``core_clk`` net, and SI and QN in a scan
+chain, because a flop with SE tied low would load 0 on every shift edge and
+lose the chain's contents. The flops are stitched into chains 0 to 6 by
+location with the other flops, so a flop that a later change takes is
+already in a chain, and the tree builder reorders them by clock leaf like
+the rest. Spare gates, ties and tie nets are dont_touch, so that repair
+neither removes, sizes nor reuses them. Spare flops stay free, because the
+tree builder stops on a dont_touch flop.
+
+Cluster count
+~~~~~~~~~~~~~
+
+Every placement site of the core outside the macros and the keep-out, halo
+sites included, must be within 20 um (Manhattan) of a spare cell. The
+standard-cell area is split into regions, found from the macros, the halos
+and the keep-out. A region of width W and height H gets nx by ny clusters,
+one at the centre of each of nx by ny equal cells, with the fewest clusters
+for which (W/nx - w)/2 + (H/ny - h)/2 stays within 19.5 um, where w and h are
+the cluster's size. Every site of the region is then within 19.5 um of its
+own cluster, and the last 0.5 um is left for snapping to sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Clusters
+   * - Band between the macro rows
+     - 251.0 x 74.9
+     - 14 x 3, less one cell inside the keep-out: 41 full
+   * - West strip, south of the band
+     - 14.0 x 84.0
+     - 1 x 3 full
+   * - West strip, north of the band
+     - 14.0 x 42.0
+     - 1 x 2 full
+   * - Four ownership channels
+     - 14.0 x 84.0 each
+     - 1 x 3 full each, 12
+   * - South-east strip
+     - 46.9 x 84.0
+     - 2 x 5 full
+   * - North-east strip
+     - 32.8 x 42.0
+     - 1 x 4 full
+   * - Clock gap
+     - 10.1 x 42.0
+     - 1 x 2 full
+   * - Strip under the counter row
+     - 107.1 x 8.4
+     - 4 x 1 full
+   * - Two park channels
+     - 10.0 x 42.0 each
+     - 1 x 2 small each, 4
+   * - Four counter channels
+     - 10.0 x 33.6 each
+     - 1 x 2 small each, 8
+   * - Total
+     -
+     - 78 full and 12 small, 2,184 cells
+
+A cluster stays out of the halos, apart from the 10 um park and counter
+channels, which the two 5 um pin-side halos fill from side to side (design
+review, release 2.2, S1). There a small cluster stands in the middle, at
+least 1 um from each pin edge and 1 um from every SRAM clock gate. In an
+ownership channel a full cluster fits the 4 um between the halos. A point in
+the keep-out moves to the keep-out's nearer side, and the one band cell that
+lies wholly inside it gets no cluster. Each cluster is placed after global
+placement on legal sites near its point, clear of macros, taps, SRAM clock
+gates and other clusters, and is fixed, so that legalization, repair and the
+tree work around it.
+
+The spares are 2.4% of the placed cells and 234.9 um2, 1.7% of the cell
+area, and raise utilization by 0.48 points. They add 168 flops to the core
+tree, and about 0.1 mW of leakage and clock power is expected.
+
+Metal-only changes on 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of release 2.2 starts from the routed layout of the
+release commit. That commit rebuilds the same synthesized netlist and the
+same routed DEF, whose hashes are recorded in runs/ (release-2.2.sha256), so
+that the change's sign-off configuration can name the start in a
+``[frozen]`` table.
+
+* Only wires and vias may change, on M1 to M7 for signals and on the layers
+  of the supply grid where a connection needs a via.
+* Every cell keeps its place and its master, fill included. No cell is
+  added, removed, moved, resized or swapped to another flavor.
+* A spare's dont_touch is cleared before it is connected, and its tie
+  connections are removed from the pins that the change uses.
+* A spare flop that the change takes stays in its scan chain: only its D is
+  rewired, and its SI and QN keep their chain. Its QN may then also drive
+  the new logic.
+* The sign-off configuration of the change carries a ``[frozen]`` table
+  with ``keep`` holding ``base_layers`` (the same cells in the same places,
+  fill too), ``pins``, ``pin_order`` and ``outline``, and ``layers`` holding
+  the metal and via layers that may change.
+
+The floorplan check's spare items describe the unused base. It has no list
+of spares in use yet, so the first metal-only change adds one for the spares
+that it connects.
+
+Results of 2.2
+~~~~~~~~~~~~~~
+
+The flow is that of 2.1 with the spares stage between global placement and
+stitching, and two changes found on the way (runs/spares-2.2.rst). The tree
+builder now keeps every wire between tree cells under 50 um, because one pool
+FIFO's gated tree had a single root for leaves 70 um away on either side,
+whose farthest input broke the 75 ps clock transition. The routed repair
+stage lets the router open rings of wire, because it once closed an M1 ring
+between the clock pins of a counter regfile's two gates. On the layout of run
+``r22-trial-3`` every site is within 19.44 um of a spare, skew is 44.2 ps at
+SS and 30.8 ps at FF, and insertion 372.0 and 216.4 ps (2.1: 304 and 188).
+The extra tree levels cost about 56 ps of insertion and leave 8 ps to the
+380 ps limit.
+
+Chains 0 to 5 now hold 2,319 flops and chain 6 holds 2,313 (2.1: 2,295 and
+2,289). Chain 7, on ``ring_clk``, keeps its 107.
+
+SIGNOFF_RESULTS
+
 Floorplan
 ---------
 
@@ -724,8 +925,9 @@ within a 45 ps bound of its own. Its buffers stand on placeable sites clear of
 the macros and the keep-out, and some stand in the halos in front of the SRAM
 pins. Nets from the root to the last buffer level are on M5 to M7 with a
 double width and spacing rule, and the builder picks the branch shape itself
-(the planned M7 trunk and M6 spine are not imposed). The targets are 60 ps of
-skew and at most 380 ps of insertion delay at every corner.
+(the planned M7 trunk and M6 spine are not imposed). No wire between two tree
+cells is longer than 50 um, since release 2.2. The targets are 60 ps of skew
+and at most 380 ps of insertion delay at every corner.
 
 The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at
 10.8 um, M7 straps at 21.6 um, and M8 and M9 straps at 10.8 um. The chip

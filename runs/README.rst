@@ -594,6 +594,50 @@ give hold at FF.
      - 0
      - 13,456
      - `trial-1200-lp <trial-1200-lp.rst>`_
+   * - ``r22-trial-1``
+     - 40
+     - GDS, 91 spare clusters
+     - 91,057
+     - 35.4
+     - 0.0
+     - 24.8
+     - not kept
+     - 0
+     - 13,726
+     - `spares-2.2 <spares-2.2.rst>`_
+   * - ``r22-trial-2``
+     - 40
+     - GDS, 90 spare clusters
+     - 91,402
+     - 45.7
+     - 0.0
+     - 25.1
+     - 1
+     - 0
+     - 13,754
+     - `spares-2.2 <spares-2.2.rst>`_
+   * - ``r22-trial-3``
+     - 40
+     - GDS, tree wires at most 50 um
+     - 92,489
+     - 33.2
+     - 0.0
+     - 25.2
+     - 5
+     - 0
+     - 13,879
+     - `spares-2.2 <spares-2.2.rst>`_
+   * - ``r22-trial-4``
+     - 40
+     - GDS, tree wires at most 70 um
+     - 91,445
+     - 33.2
+     - 0.0
+     - 25.0
+     - 4
+     - 0
+     - 13,787
+     - `spares-2.2 <spares-2.2.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
@@ -604,4 +648,5 @@ were read again from their logs for this column. Rows ``chain-leaf``,
 overflow count. Rows from ``r2-trial-1`` on are runs of release 2.0 at 833 ps
 and give the flow's own final timing, and those of its sign-off runs the
 command's. Rows from ``r21-trial-1`` on are runs of release 2.1, with the SRAM
-clock gates.
+clock gates. Rows from ``r22-trial-1``
+on are runs of release 2.2, with spare cells.
