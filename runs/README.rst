@@ -594,6 +594,28 @@ give hold at FF.
      - 0
      - 13,456
      - `trial-1200-lp <trial-1200-lp.rst>`_
+   * - ``r21-release-idle``
+     - 40
+     - release bar of 2.1 on an idle machine, clean checkout of 802d92d
+     - 88,586
+     - 47.4
+     - 0.0
+     - 7.7
+     - 1
+     - 0
+     - 13,456
+     - `release-2.1-rebuild <release-2.1-rebuild.rst>`_
+   * - ``release-2.1``
+     - 40
+     - rebuild of release 2.1 from c2012dd, release bar
+     - 88,586
+     - 47.4
+     - 0.0
+     - 7.7
+     - 1
+     - 0
+     - 13,456
+     - `release-2.1-rebuild <release-2.1-rebuild.rst>`_
    * - ``r22-trial-1``
      - 40
      - GDS, 91 spare clusters
