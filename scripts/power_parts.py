@@ -29,6 +29,8 @@ def part_of(name, cell):
             return f"macro: {label}"
     if cell.startswith("ICG"):
         return "clock gates: macro pins" if cell.startswith("ICGx8") else "clock gates: registers"
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith(("clkbuf", "clkload", "delaybuf", "cts")):
         return "clock tree buffers"
     kind = "registers" if cell.startswith(("DFF", "SDF", "ASYNC")) else "logic"
