@@ -807,7 +807,10 @@ The extra tree levels cost about 56 ps of insertion and leave 8 ps to the
 Chains 0 to 5 now hold 2,319 flops and chain 6 holds 2,313 (2.1: 2,295 and
 2,289). Chain 7, on ``ring_clk``, keeps its 107.
 
-SIGNOFF_RESULTS
+The sign-off record (run ``r22-record``) gives setup +32.7 ps at SS, hold
++25.3 ps at SS and +7.9 ps at FF, and 95.9 mW on the workload, of which the
+spares take 0.26 mW and the extra tree levels 0.51 mW. Static IR drop is at
+most 0.99%.
 
 Floorplan
 ---------

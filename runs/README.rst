@@ -660,6 +660,17 @@ give hold at FF.
      - 0
      - 13,787
      - `spares-2.2 <spares-2.2.rst>`_
+   * - ``r22-record``
+     - 40
+     - full sign-off with --record, release 2.2
+     - 92,489
+     - 32.7
+     - 0.0
+     - 25.3
+     - 5
+     - 0
+     - 13,879
+     - `spares-2.2 <spares-2.2.rst>`_, excerpt in ``r22-record/``
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -112,3 +112,20 @@ router could not open (2 markers left, wiring failed). The bound stays at
 Not done: the two counter gates of a regfile still stand in adjacent rows at
 one x, which is where both rings formed. Moving one of them by a few sites
 would remove the pattern, and is left for a later layout.
+
+Sign-off record and CI
+----------------------
+
+``signoff run signoff/plb_1200_lp.toml --record -j 8`` on the layout of
+r22-trial-3 (run ``r22-record``, build of commit ``c8e8822``) gave::
+
+    figures: ... power_mw=95.935 period_ns=0.833 setup_slack_ns=0.032679 hold_slack_ns=0.007902 ...
+    SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+in 109.1 minutes with 24.2 GiB at most, and renewed ``runs/signoff.csv``.
+Its worst paths and item lines are in ``r22-record/``. Mutants 29 of 30 and
+19 of 20 of the control logic were caught, 18 of 20 by the design's own bench
+alone, as in 2.1. CI (``.ci/run`` in a fresh clone of commit ``e006a6a``,
+with no ``build/`` and an empty home folder, run ``ci-e006a6a``) passed in
+24 minutes 11 seconds beside the first part of the record, with the views,
+the pin order and their equality with release 1.0 on the same layout.

@@ -7,87 +7,92 @@ and queues the request for one of eight responder pipelines. A rebalance
 engine moves hot buckets to cold pools one at a time, and a redirect table
 with park buffers keeps each initiator's requests in order while a bucket
 moves. The block `plb` is built flat on ASAP7 at the SS corner under a
-long-life grade, with 40 pools and 20 SRAM macros, at 1.2 GHz. Release 2.1
-is release 2.0 with a clock gate in front of every SRAM clock pin, for less
-power. Releases 1.0 and 1.1 ran at 1.1 GHz.
+long-life grade, with 40 pools and 20 SRAM macros, at 1.2 GHz. Release 2.2
+is release 2.1 with spare cells in its base layers, so that later fixes can
+be made as metal-only changes. Release 2.1 gated the clock of every SRAM for
+less power, and releases 1.0 and 1.1 ran at 1.1 GHz.
 
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `r21-trial-2` (runs/trial-1200-lp.rst), which is the
-layout of release 2.1, with the supply grid left out.
+routed layout of run `r22-trial-3` (runs/spares-2.2.rst), which is the
+layout of release 2.2, with the supply grid left out. `doc/plb_spares.png`,
+written by `make picture-spares` from the placed layout, shows the spare
+clusters over the macros, the halos, the keep-out and the regions.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 keeps the function, the cycle behaviour, the clocks, the modes,
-the ports, the outline, the pins and the pin order of release 2.0, and the
-testbench stays fixed. It is a new implementation from synthesis to GDS,
-signed off with `signoff/plb_1200_lp.toml`, whose limits are those of 2.0
-with a goal added: at most 120 mW on the workload (2.0: 170.6 mW). What
-changed:
+Release 2.2 keeps the RTL, the function, the cycle behaviour, the clocks,
+the modes, the ports, the outline, the pins and the pin order of release
+2.1, and the testbench stays fixed. The synthesized netlist is that of 2.1,
+byte for byte (runs/release-2.2.sha256). The layout is new from placement to
+GDS, signed off with `signoff/plb_1200_lp.toml` under the limits of 2.1, the
+120 mW goal included. What changed:
 
-* Each of the 28 SRAM clock pins has its own clock gate inside the macro's
-  wrapper: 8 ownership gates enabled as the macro is, 4 park gates that run
-  while the lane's L4 holds a park request or its release is open, and a read
-  and a write gate on each of the 8 counter regfiles. The gates are open in
-  scan shift, and an assertion in each wrapper checks in every simulation
-  that no macro is enabled while its gate is closed (doc/plan.rst, section
-  Release 2.1; doc/design_review.rst, P1 to P3).
-* The macro gates are `ICGx8DC` cells, placed in the halo beside their pins,
-  and the tree builder balances them with the registers. Register clock gates
-  now stand among the registers that they clock, which removed five clock
-  transition misses behind a pool FIFO gate (runs/trial-1200-lp.rst).
-* Power on the workload fell from 170.6 to 94.9 mW, almost all of it on
-  the macros' clock pins (table below).
-* A third bench, `tests/bench/plb_pools_tb.sv`, fills every pool FIFO under
-  traffic, runs `MIN_GAP` at 1, 2 and 0xFFFF with a `WINDOW` of 65,535 and
-  holds a request in L4 through a pass. It kills mutant 97, which survived in
-  2.0 (tb/README.rst, section Pools bench).
-* The interface now states that a bucket's sampled load stops at 1,023, which
-  the RTL already did in 2.0, and the reference model follows it.
-* CI runs the simulation checks beside the layout, and `make signoff` runs
-  the own checks beside the sign-off command.
+* A flow stage between global placement and scan stitching places 90
+  clusters of spare cells, 2,184 cells, fixed on legal sites: 78 full
+  clusters in the band, the west, east and north strips, the clock gap, the
+  strip under the counter row and the four ownership channels, and 12 small
+  ones in the 10 um park and counter channels, clear of the SRAM clock gates
+  and the pin edges. Every placement site is within 20 um of a spare
+  (farthest 19.44 um). The count is derived region by region in
+  doc/plan.rst (section Release 2.2) and reviewed in doc/design_review.rst
+  (release 2.2, S1 to S3).
+* Spare gates have every input on a tie cell of their own cluster, at most
+  18 loads a tie, and open outputs; they are dont_touch. Spare flops have D
+  on a low tie, SE on `scan_en`, SI and QN in chains 0 to 6 and CLK on the
+  ungated `core_clk` tree. The floorplan check holds all of this on the
+  placed and the routed layout, and `make spares-fault` shows it failing on a
+  layout with one cluster removed and on one with 51 loads on a tie.
+* The tree builder keeps every wire between tree cells under 50 um, and the
+  routed repair stage lets the router open rings of wire, after a pool
+  FIFO's gated tree broke the 75 ps clock transition by 0.13 ps and an M1
+  ring failed the wiring item on a trial layout (runs/spares-2.2.rst).
+* `plb_clock_gate` stops elaboration on a `DRIVE` other than 1 or 8, and the
+  four-state reset check runs its clocks at the periods of `design.json`
+  (doc/design_review.rst, P4 and P5). The synthesized netlist did not change.
+* `make release-rebuild RELEASE=2.1` rebuilds release 2.1 from its commit.
 
-Release 2.1 is signed off on the layout of run `r21-trial-2`.
+| Spare cells | Full cluster | Small cluster |
+| --- | --- | --- |
+| `SDFHx1` scan flops | 2 | 1 |
+| `INVx1`, `NAND2x1`, `NOR2x1` | 4, 3, 3 | 2, 2, 2 |
+| `AO32x1`, `OAI22x1`, `AO221x1`, `AOI22x1`, `XOR2x1` | 2, 2, 1, 1, 1 | 1, 1, 0, 0, 0 |
+| `BUFx2`, `INVx2` in SLVT | 2, 2 | 1, 1 |
+| `TIELOx1`, `TIEHIx1` | 2, 1 | 1, 1 |
+| Cells, clusters | 26, 78 | 13, 12 |
+
+The spares are 2.4% of the placed cells and 1.7% of the cell area (234.9
+um2), and add 0.48 points of utilization.
+
+Release 2.2 is signed off on the layout of run `r22-trial-3`.
 `signoff run signoff/plb_1200_lp.toml --record -j 8` on the build of commit
-`6e578c8` (run `r21-record`, 112.6 minutes, at most 27.3 GiB) gave
+`c8e8822` (run `r22-record`, 109.1 minutes, at most 24.2 GiB, with one CI run
+beside it for its first 24 minutes) gave
 
     SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-in both modes at every corner, with the power goal met (94.9 mW against
-120), and wrote its 15 figures to `runs/signoff.csv` beside those of the
-earlier releases. Every own check passed on the same layout (scan shift
-through every chain, the four-state reset check, skew and insertion with the
-SRAM pins, clock layers, SLVT, floorplan, the layout gate, pin order and its
-equality with 1.0, the views, the install and pools benches, equivalence of
-the final netlist with the RTL), each also shown failing on its damaged
-input.
-
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
-commit `c2012dd`, beside the fixed set of limits and testbench, with `build/`
-linked to an empty folder and an empty home folder (run `r21-release`),
-rebuilt the same synthesized netlist and routed DEF, passed every own check
-and every planted fault of the own checks, and gave
-
-    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
-and the planted faults on 9 of 9: 121 minutes in all, the sign-off command
-116.5 minutes at `-j 8` with 27.9 GiB at most. Release 2.1 is commit
-`c2012dd`; later commits change the README, runs/, doc/ and the Makefile, and
-fix two review findings of 2.1 (doc/design_review.rst, P4 and P5) with the
-synthesized netlist unchanged, byte for byte.
+in both modes at every corner, with the power goal met (95.9 mW against
+120), and wrote its figures to `runs/signoff.csv`. Every own check passed on
+the same layout, each also shown failing on its damaged input.
 
 What stays open, with its reason:
 
 * Mutants 18 and 110 survive, argued in tb/README.rst (section Surviving
-  mutants) to change no port or register. The release count uses the design's
-  own bench alone, which still leaves mutant 97 as well (29 of 30, 18 of 20).
-* The redirect table's registers, about 2.4 mW on the workload, were not
-  gated: the goal is met by a wide margin, and they feed the one-cycle
-  redirect match of L3 (runs/trial-1200-lp.rst).
-* The open items of 1.1 on `MIN_GAP` that remain: no status register shows a
-  pass stopped by the gap (doc/design_review.rst, G1).
+  mutants) to change no port or register. The release count uses the
+  design's own bench alone, which leaves mutant 97 as well.
+* Insertion delay at SS is 372.0 ps against the 380 ps limit. The 50 um
+  bound on tree wires added about 56 ps, and a bound of 70 um, which gave
+  344 ps, left 57.4 ps of skew and a routing ring that the router could not
+  open (runs/spares-2.2.rst, r22-trial-4).
+* The two gates of each counter regfile stand in adjacent rows at one x,
+  where both routing rings of the trials formed. The routed repair stage
+  opens such rings, and moving one gate was not tried.
+* The floorplan check has no list of spares in use, so the first metal-only
+  change must add one for the spares that it connects (doc/plan.rst,
+  section Metal-only changes on 2.2).
+* The redirect table's registers (about 2.4 mW) are not gated, and no status
+  register shows a pass stopped by `MIN_GAP` (doc/design_review.rst, G1).
 * SRAM timing and power rest on typical-only views of the macros, so paths
   through them and the power and IR figures are estimates.
 * The protocol models were not run again, since the migration protocol is
@@ -95,59 +100,86 @@ What stays open, with its reason:
 
 ## Targets and results
 
-Figures of release 2.1 come from run `r21-record` on the layout of
-`r21-trial-2`, with the own checks on the same layout, and those of release
-2.0 from run `r2-record`, unless the last column names another run.
+Figures of release 2.2 come from run `r22-record` (the sign-off command on
+the layout of run `r22-trial-3`, built from commit `c8e8822`, whose design
+files are those of the release commit), with the own checks on the same
+layout and CI run `ci-e006a6a` for the views and the pin order, unless the
+last column names another run. Those of release 2.1 come from run
+`r21-record` on the layout of `r21-trial-2` (commit `6e578c8`, released as
+`c2012dd`).
 
-| Target | Limit of 2.1 | Release 2.1 | Release 2.0 | Source |
+| Target | Limit of 2.1 and 2.2 | Release 2.2 | Release 2.1 | Source |
 | --- | --- | --- | --- | --- |
-| Power on the workload | at most 120 mW (2.1 only) | 94.9 mW (estimate) | 170.6 mW (estimate) | sign-off `power`, `goals` |
+| Power on the workload | at most 120 mW | 95.9 mW (estimate) | 94.9 mW (estimate) | sign-off `power`, `goals` |
 | Core period at SS | 0.833 ns | 0.833 ns | 0.833 ns | design list, sign-off `sdc` |
-| Throughput, even traffic | at least 3.64 requests/cycle (3.6 at 32 pools, restated at 40) | 3.85 | 3.85 | testbench `test=workload` |
+| Throughput, even traffic | at least 3.64 requests/cycle | 3.85 | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | 6 | testbench `test=latency` |
 | Credit to transfer, no credits left | exactly 3 cycles | 3 | 3 | testbench `test=stalls` |
-| Cells | about 85,000 (ceiling 170,000) | 73,174 synthesized, 88,586 placed | 73,022 synthesized, 87,914 placed | sign-off `size` |
-| Setup at SS, grade derates, OCV | at least 0 | +47.4 ps | +61.8 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +24.0 ps SS, +7.7 ps FF | +25.4 ps SS, +9.1 ps FF | sign-off `slack` |
+| Cells | about 85,000 (ceiling 170,000) | 73,174 synthesized, 92,489 placed, 2,184 of them spares | 73,174 synthesized, 88,586 placed | sign-off `size`, flow report |
+| Setup at SS, grade derates, OCV | at least 0 | +32.7 ps | +47.4 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +25.3 ps SS, +7.9 ps FF | +24.0 ps SS, +7.7 ps FF | sign-off `slack` |
 | Crossings and resets, longest bound | at most 0.8 ns | 0.8 ns | 0.8 ns | sign-off `sdc` |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
 | Coverage, lines and branches | 90% each | 99.4%, 98.5% | 99.4%, 98.5% | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 (own bench alone 18 of 20) | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Planted faults | each fails its check | 9 of 9 | 8 of 8 (run `r2-release`) | sign-off `faults` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 (own bench alone 18 of 20) | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Planted faults | each fails its check | 9 of 9 | 9 of 9 | sign-off `faults` |
 | Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | no pin over | sign-off `electrical`, `make gate` |
 | Clock transition, SRAM clock pins included | 75 ps | no pin over | no pin over | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3%, with 3.3, 2.2 and 1.65 mW per SRAM | 1.03% at most | 2.05% VDD, 1.52% VSS | sign-off `ir` |
+| Static IR drop per rail | at most 3% | 0.99% at most | 1.03% at most | sign-off `ir` |
 | Die area, outline of 1.0 | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | 52,390 um2 | sign-off `goals` |
-| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 61.0% routed (the command's measure 59.5%) | 60.7% routed (59.2%) | flow report |
-| SLVT share of cells | at most 28% | 6.3% | 11.0% | `make slvt` |
-| Clock skew, own measure, SRAM pins included | 60 ps | 43.6 ps at SS, 33.4 ps at FF | 39.0 ps at SS, 26.2 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 304 ps at SS, 188 ps at FF | 326 ps at SS, 197 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 97.2% | 98.2% | `make clock-layers` |
-| Scan shift through every chain | all 8 chains | pass | pass | `make scan-sim` |
-| No control output unknown after reset | none | pass | pass | `make xcheck` |
+| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 61.8% routed | 61.0% routed | flow report |
+| SLVT share of cells, spares included | at most 28% | 8.7% | 6.3% | `make slvt` |
+| Clock skew, own measure, SRAM pins included | 60 ps | 44.2 ps at SS, 30.8 ps at FF | 43.6 ps at SS, 33.4 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 372.0 ps at SS, 216.4 ps at FF | 304 ps at SS, 188 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 95.7% | 97.2% | `make clock-layers` |
+| Spare clusters, reach | as planned, every site within 20 um | 78 full and 12 small, farthest site 19.44 um | no spares | `make check-floorplan`, `make check-floorplan-routed` |
+| Spare ties, outputs and flops | at most 24 loads a tie | 18 at most, outputs open, 168 flops in chains | no spares | `make check-floorplan-routed`, `make spares-fault` |
+| Scan shift through every chain | all 8 chains | pass, spare flops included | pass | `make scan-sim` |
+| No control output unknown after reset | none | pass, at 0.833 ns | pass | `make xcheck` |
 | Installs while a lane waits in L3 (review H1) | every run passes, the planted fault fails | 3 of 3, fault caught | 3 of 3, fault caught | `make install-bench`, `make install-bench-fault` |
-| Full pool FIFOs, `MIN_GAP` extremes, L4 across a pass | every run passes, mutant 97 fails | 10 of 10, both fill runs fail on it | not run (no bench) | `make pools-bench`, `make pools-bench-fault` |
-| Final netlist equal to the RTL | proved | proved | proved | `make equivalence` |
+| Full pool FIFOs, `MIN_GAP` extremes, L4 across a pass | every run passes, mutant 97 fails | 10 of 10, both fill runs fail on it | 10 of 10 | `make pools-bench`, `make pools-bench-fault` |
+| Final netlist equal to the RTL | proved | proved, spares included | proved | `make equivalence` |
 | Layout gate | no failed item | 23 of 23 | 23 of 23 | `make gate` |
-| Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952 | `make pins` |
-| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal | `make views-equal-1.0` |
-| Hand-off views | every check | pass, every model arc within 1% | pass, every model arc within 1% | `make views` |
+| Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952 | `make pins` (CI) |
+| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal | `make views-equal-1.0` (CI) |
+| Hand-off views | every check | pass, every model arc within 1% | pass, every model arc within 1% | `make views` (CI) |
 
-Power by part, from `power/instances.tsv` of run `r21-power` on the same
-layout and of run `r2-record`, summed by `scripts/power_parts.py` with each
-SRAM's stated power:
+Power by part, from `power/instances.tsv` of runs `r22-record` and
+`r21-power`, summed by `scripts/power_parts.py` with each SRAM's stated
+power:
 
-| Part | Release 2.1 (mW) | Release 2.0 (mW) |
+| Part | Release 2.2 (mW) | Release 2.1 (mW) |
 | --- | --- | --- |
-| Ownership SRAMs, 8 | 13.57 | 26.96 |
-| Park SRAMs, 4 | 0.52 | 13.43 |
-| Counter regfiles, 8 | 3.62 | 52.72 |
+| Ownership SRAMs, 8 | 13.57 | 13.57 |
+| Park SRAMs, 4 | 0.52 | 0.52 |
+| Counter regfiles, 8 | 3.62 | 3.62 |
 | Stated SRAM power of the limits | 48.40 | 48.40 |
-| SRAM and register clock gates | 0.10 | 0.04 |
-| Clock tree buffers | 4.61 | 5.05 |
-| Registers | 11.21 | 11.34 |
-| Other logic | 12.86 | 12.64 |
-| Whole block | 94.87 | 170.58 |
+| SRAM and register clock gates | 0.10 | 0.10 |
+| Clock tree buffers | 5.12 | 4.61 |
+| Registers | 11.23 | 11.21 |
+| Other logic | 13.13 | 12.86 |
+| Spare cells, 2,184 | 0.26 | \- |
+| Whole block | 95.93 | 94.87 |
+
+The spares cost 0.26 mW, the extra tree levels 0.51 mW.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with a clock gate in front of each of the 28 SRAM
+clock pins, inside the macro wrappers, which brought the power on the
+workload from 170.6 to 94.9 mW (doc/plan.rst, section Release 2.1). It is
+commit `c2012dd`. `signoff run signoff/plb_1200_lp.toml --record -j 8` on the
+layout of run `r21-trial-2` (run `r21-record`) gave `SIGNOFF PASS
+plb_1200_lp: 29 passed`, and `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of `c2012dd` (run `r21-release`) `SIGNOFF PASS plb_1200_lp:
+30 passed`, with the lock on 3 of 3 files, the record on 17 of 17 figures
+and the planted faults on 9 of 9. That run took 121 minutes in all, the
+command 116.5 minutes at `-j 8` with 27.9 GiB, while the rebuild of release
+2.0, trial flows of 2.1 and one CI run shared the machine. The same release
+bar on a clean checkout of `802d92d`, which holds the design files of
+`c2012dd`, took 49 minutes in all on an idle machine (run
+`r21-release-idle`, the command 47.3 minutes with 28.5 GiB). Its rebuild
+from `c2012dd` passes again (below).
 
 ## Release 2.0
 
@@ -164,12 +196,12 @@ a clean build of commit `d3e9c64` (run `r2-release`) `SIGNOFF PASS plb_1200:
 
 ## Earlier releases
 
-Releases 1.0, 1.1 and 2.0 stay buildable from their release commits. `make
+Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from their release commits. `make
 release-rebuild RELEASE=NAME` extracts the commit into
 `build/release-NAME/source`, links its `build/` to `build/release-NAME/build`,
 and runs that commit's own `make signoff` there with an empty home folder,
-under the limits and scripts that it was released with (for 2.0 with
-`SIGNOFF_ARGS=--release`, since its commit carries its record). The folder
+under the limits and scripts that it was released with (for 2.0 and 2.1 with
+`SIGNOFF_ARGS=--release`, since their commits carry their records). The folder
 lies beside no fixed set of limits, so that run's `lock` check has nothing to
 compare and reads as not applicable.
 
@@ -178,6 +210,7 @@ compare and reads as not applicable.
 | 1.0 | `31c97b8` (tag `v1.0`) | SIGNOFF PASS of `signoff/plb.toml` (run `signoff-7`), and the synthesized netlist and routed DEF of `runs/release-1.0.sha256` |
 | 1.1 | `774fefd` (tag `v1.1`) | SIGNOFF PASS of `signoff/plb.toml` and `signoff/plb_eco.toml` (runs `signoff-9` and `signoff-10`), and the 1.0 hashes above, which its `make signoff` checks on the way |
 | 2.0 | `d3e9c64` | SIGNOFF PASS of the release bar of `signoff/plb_1200.toml` with its record of 17 figures (run `r2-record`: setup +61.8 ps, hold +9.1 ps, 170.58 mW, 73,022 synthesized cells) |
+| 2.1 | `c2012dd` | SIGNOFF PASS of the release bar of `signoff/plb_1200_lp.toml` with its record of 17 figures (run `r21-record`: setup +47.4 ps, hold +7.7 ps, 94.868 mW, 73,174 synthesized cells), and the synthesized netlist and routed DEF of run `r21-release` (runs/release-2.1-rebuild.rst) |
 
 Run `release-1.1` (runs/release-1.1-rebuild.rst) rebuilt 1.1, and 1.0 on the
 way, with `SIGNOFF PASS plb: 29 passed` and `SIGNOFF PASS plb_eco: 30
@@ -185,7 +218,12 @@ passed`. Run `release-2.0` (runs/release-2.0-rebuild.rst) rebuilt 2.0: one
 `make signoff SIGNOFF_ARGS=--release` of its commit gave `SIGNOFF PASS
 plb_1200: 29 passed`, with the record passing on 17 of 17 figures and every
 own check passing, in 163 minutes with 19.0 GiB at most, on a machine shared
-with other runs.
+with other runs. Run `release-2.1` (runs/release-2.1-rebuild.rst) rebuilt
+2.1 with the same netlist and DEF hashes: `SIGNOFF PASS plb_1200_lp: 29
+passed`, the record on 17 of 17 figures and every own check passing, in
+105.9 minutes in all, the command 101.0 minutes at `-j 8` with 24.4 GiB. No
+other sign-off run shared the machine, but the four trial flows of 2.2 and
+their own checks ran beside it.
 
 ## Tools
 
@@ -194,8 +232,8 @@ sign-off: only its SIGNOFF PASS signs the block off. Synthesis, place and
 route, the simulator and the equivalence checker are named, with their
 versions and the steps that they run, in [tools/README.rst](tools/README.rst),
 and their command lines are in `tools/tools.mk`. The open tools used are
-Verilator, OpenROAD, ImageMagick (the picture) and rumur (the protocol
-models, outside CI).
+Verilator, OpenROAD, ImageMagick (the layout picture), KLayout's Python
+module (the spare picture) and rumur (the protocol models, outside CI).
 
 ## Test command
 
@@ -206,15 +244,18 @@ marked by its side. The simulation side runs the reference model's tests, the
 sign-off command's lock, design, testbench and coverage checks, the
 elaboration of the clock gate with `DRIVE` 1 and 8 and its stop on 2, the
 install and pools benches with their planted faults, and the mutant check.
-The layout side runs the flow at full size to the GDS with the routed repair
-stage and its timing reports, and then, three at a time, the floorplan, clock,
-clock-layer and SLVT checks, the layout gate, the hand-off views, the pin
-order and its equality with release 1.0, each own check once more on a
-damaged input to see it fail, the equivalence proof of the final netlist, and
-the early sign-off of the constraints and taps on the placed layout.
-`.ci/run` passed in a fresh clone of commit `9dcccd8`, with no `build/` and an
-empty home folder, in 23 minutes 43 seconds, while the rebuild of release 2.0
-ran beside it on the same machine (2.0's CI took 36 minutes).
+The layout side runs the flow at full size to the GDS, spares included, with
+the routed repair stage and its timing reports, and then, three at a time,
+the floorplan check with its spare items on the placed and the routed
+layout, the clock, clock-layer and SLVT checks, the layout gate, the hand-off
+views, the pin order and its equality with release 1.0, each own check once
+more on a damaged input to see it fail (the spare items on a layout with one
+cluster removed and on one with a tie over 24 loads), the equivalence proof
+of the final netlist, and the early sign-off of the constraints and taps on
+the placed layout. `.ci/run` passed in a fresh clone of commit `e006a6a`,
+which holds the design files of release 2.2, with no `build/` and an empty
+home folder, in 24 minutes 11 seconds, while the sign-off record of 2.2 ran
+beside it on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout, and runs the own
 checks (the CI's, the scan shift simulation and the four-state reset check)
@@ -237,11 +278,11 @@ change. `make views` writes the hand-off views into `build/views`
 | `doc/` | The plan, the interface specification, the integration notes and the design review |
 | `grade/` | The long-life grade set-up, built from the installed kit |
 | `constraints/` | SDC by mode (`func`, `shift`), clock and interface, and the period read from the design list |
-| `flow/` | Layout stages in OpenROAD commands, the routed repair, the floorplan check, the layout gate and the hand-off views |
+| `flow/` | Layout stages in OpenROAD commands, the spare clusters, the routed repair, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
 | `signoff/` | Sign-off configuration, the limits of every grade and open items |
-| `tests/` | Own checks: install and pools benches, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate and the view checks |
-| `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, power by part, and the report excerpts |
+| `tests/` | Own checks: install and pools benches, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate, the spare items and the view checks |
+| `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, power by part, the spare picture, and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
 Build output goes to `build/`, which starts empty. Make it a link to an empty
