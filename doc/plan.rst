@@ -795,7 +795,7 @@ Results of 2.2
 The flow is that of 2.1 with the spares stage between global placement and
 stitching, and two changes found on the way (runs/spares-2.2.rst). The tree
 builder now keeps every wire between tree cells under 50 um, because one pool
-FIFO's gated tree had a single root for leaves 70 um away on either side,
+FIFO's gated tree had a single root for leaves up to 70 um away,
 whose farthest input broke the 75 ps clock transition. The routed repair
 stage lets the router open rings of wire, because it once closed an M1 ring
 between the clock pins of a counter regfile's two gates. On the layout of run
