@@ -671,6 +671,17 @@ give hold at FF.
      - 0
      - 13,879
      - `spares-2.2 <spares-2.2.rst>`_, excerpt in ``r22-record/``
+   * - ``r22-release``
+     - 40
+     - release bar of 2.2, clean checkout of a1ac5fd
+     - 92,489
+     - 32.7
+     - 0.0
+     - 25.3
+     - 5
+     - 0
+     - 13,879
+     - `spares-2.2 <spares-2.2.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

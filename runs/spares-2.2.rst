@@ -129,3 +129,37 @@ alone, as in 2.1. CI (``.ci/run`` in a fresh clone of commit ``e006a6a``,
 with no ``build/`` and an empty home folder, run ``ci-e006a6a``) passed in
 24 minutes 11 seconds beside the first part of the record, with the views,
 the pin order and their equality with release 1.0 on the same layout.
+
+Release bar (run r22-release)
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the release
+commit ``a1ac5fd`` beside the fixed set of limits and testbench, with
+``build/`` linked to an empty folder and an empty home folder, on a machine
+with nothing else running, gave::
+
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock on 3 of 3 files, the record on 17 of 17 figures and the faults on
+9 of 9, and every own check passing, each damaged input failing as meant.
+The synthesized netlist is that of release 2.1, and the routed DEF that of
+``r22-record``::
+
+    caa691ca12a68e3a520b3f47b89264164e2ba427ffa1df3587bb66156ccbcc7e  build/synth/plb.v
+    52d9a72e4f79ed55fa47b2a1727d2b9c3b15209663f567d426b246f13a675047  build/flow/final.def
+
+The first hash is that of release 2.1 (runs/release-2.1-rebuild.rst), and
+both stand in ``release-2.2.sha256`` as the start of a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak memory
+   * - Whole ``make signoff``
+     - 103 min
+     - \-
+   * - Sign-off command, ``-j 8``
+     - 97.7 min
+     - 26.9 GiB

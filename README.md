@@ -74,7 +74,23 @@ beside it for its first 24 minutes) gave
 
 in both modes at every corner, with the power goal met (95.9 mW against
 120), and wrote its figures to `runs/signoff.csv`. Every own check passed on
-the same layout, each also shown failing on its damaged input.
+the same layout (the trial's own checks and CI run `ci-e006a6a`), each also
+shown failing on its damaged input.
+
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
+commit `a1ac5fd`, beside the fixed set of limits and testbench, with `build/`
+linked to an empty folder and an empty home folder (run `r22-release`),
+rebuilt the synthesized netlist of 2.1 and the routed DEF of `r22-record`
+(both hashes in runs/release-2.2.sha256), passed every own check and every
+planted fault of the own checks, and gave
+
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
+and the planted faults on 9 of 9: 103 minutes in all, the sign-off
+command 97.7 minutes at `-j 8` with 26.9 GiB at most. Nothing else ran
+on the machine beside it. Release 2.2 is commit `a1ac5fd`; later commits
+change only the README, runs/ and doc/.
 
 What stays open, with its reason:
 
