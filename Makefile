@@ -274,6 +274,24 @@ pools-bench-fault:
 	tests/bench/extra_bench.sh pools $(CHECKS_DIR)/pools-fault $(CHECKS_DIR)/pools-fault/source; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "pools-bench-fault: expected a failed run, got status $$status"; exit 1; fi
 
+# Marker returns that come before their marker has left, and bursts of dropped returns, on the RTL
+.PHONY: marker-bench marker-bench-fault
+marker-bench:
+	tests/bench/extra_bench.sh marker $(CHECKS_DIR)/marker
+
+# Show the marker bench failing on the RTL with a return taken at the marker's grant or in the cycle of its
+# transfer, and with drops passed on one a cycle from a backlog that stops at 63
+MARKER_FAULTS := marker_return_at_grant marker_return_same_cycle marker_drops_backlog
+marker-bench-fault:
+	for fault in $(MARKER_FAULTS); do \
+	    rm -rf $(CHECKS_DIR)/marker-$$fault && mkdir -p $(CHECKS_DIR)/marker-$$fault/source || exit 1; \
+	    cp -r rtl design.json $(CHECKS_DIR)/marker-$$fault/source/ || exit 1; \
+	    patch -p1 --quiet -d $(CHECKS_DIR)/marker-$$fault/source < tests/faults/$$fault.patch || exit 1; \
+	    tests/bench/extra_bench.sh marker $(CHECKS_DIR)/marker-$$fault $(CHECKS_DIR)/marker-$$fault/source; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "marker-bench-fault: $$fault: expected a failed run, got status $$status"; exit 1; fi; \
+	    echo "marker-bench-fault: $$fault fails the bench"; \
+	done
+
 # Final netlist proved equal to the RTL
 .PHONY: equivalence equivalence-fault
 equivalence: finish
@@ -452,7 +470,7 @@ define signoff_command
 endef
 define signoff_summary
 	{ echo "Own checks (build/signoff/own_checks.log)"; \
-	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|install|pools|equivalence): ' build/signoff/own_checks.log; \
+	  grep -E '^(check|gate|views|pins|clock layers|slvt|xcheck|scan|install|pools|marker|equivalence): ' build/signoff/own_checks.log; \
 	  for run in $(1); do \
 	    echo; echo "Sign-off command (build/signoff/$$run.log)"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' build/signoff/$$run.log; \
@@ -464,7 +482,7 @@ endef
 # The own checks read only the finished layout, so they run three at a time beside the sign-off command, with
 # their output lines marked.
 OWN_CHECKS := flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench install-bench-fault pools-bench \
-    pools-bench-fault equivalence
+    pools-bench-fault marker-bench marker-bench-fault equivalence
 define signoff_run
 	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
@@ -533,7 +551,8 @@ release-rebuild: build-outside
 test: model-test bench
 
 .PHONY: ci-simulation ci-layout
-ci-simulation: test clock-gate-drive clock-gate-drive-fault install-bench install-bench-fault pools-bench pools-bench-fault mutants
+ci-simulation: test clock-gate-drive clock-gate-drive-fault install-bench install-bench-fault pools-bench pools-bench-fault \
+    marker-bench marker-bench-fault mutants
 
 ci-layout: finish
 	$(MAKE) --no-print-directory -j 3 flow equivalence early

@@ -165,7 +165,7 @@ module plb #(
   logic [31:0]            entry_live;
   logic [31:0][11:0]      entry_bucket;
   logic                   migration_done;
-  logic                   marker_drop;
+  logic [3:0]             drop_count;
   logic [5:0]             live_count;
   logic                   counters_ready;
 
@@ -429,6 +429,7 @@ module plb #(
     .marker_pool      (marker_pool),
     .marker_index     (marker_index),
     .marker_grant     (marker_grant),
+    .marker_out       (rsp_valid & rsp_marker),
     .mret_valid       (mret_valid),
     .mret_tag         (mret_tag),
     .park_valid       (park_valid),
@@ -446,7 +447,7 @@ module plb #(
     .writeback_ready  (writeback_ready),
     .writeback_done   (writeback_done),
     .migration_done   (migration_done),
-    .marker_drop      (marker_drop),
+    .drop_count       (drop_count),
     .live_count       (live_count),
     .entry_live       (entry_live),
     .entry_bucket     (entry_bucket)
@@ -591,7 +592,7 @@ module plb #(
     .move_refused   (move_refused),
     .move_busy      (move_busy),
     .migration_done (migration_done),
-    .marker_drop    (marker_drop),
+    .drop_count     (drop_count),
     .live_count     (live_count),
     .fill_done      (fill_done),
     .pass_running   (pass_running)

@@ -30,6 +30,7 @@ module plb_redirect (
   output logic [5:0]             marker_pool,
   output logic [4:0]             marker_index,
   input  logic                   marker_grant,
+  input  logic [7:0]             marker_out,
   input  logic [7:0]             mret_valid,
   input  logic [7:0][4:0]        mret_tag,
 
@@ -55,7 +56,7 @@ module plb_redirect (
 
   // status
   output logic                   migration_done,
-  output logic                   marker_drop,
+  output logic [3:0]             drop_count,
   output logic [5:0]             live_count,
   output logic [31:0]            entry_live,
   output logic [31:0][11:0]      entry_bucket
@@ -78,14 +79,15 @@ module plb_redirect (
   logic [11:0]            active_bucket;
   logic [5:0]             active_old;
   logic [5:0]             active_new;
+  logic                   marker_granted;
   logic                   marker_sent;
+  logic                   marker_left;
   logic                   drained;
   logic [7:0]             return_valid;
   logic [7:0][4:0]        return_tag;
   logic                   return_taken;
   logic [7:0]             return_dropped;
   logic [3:0]             drops;
-  logic [5:0]             drop_backlog;
   logic                   release_end;
   logic                   installed;
 
@@ -211,7 +213,9 @@ module plb_redirect (
     if (rst) begin
       active_valid <= 1'b0;
       active_release <= 1'b0;
+      marker_granted <= 1'b0;
       marker_sent <= 1'b0;
+      marker_left <= 1'b0;
       drained <= 1'b0;
       migration_done <= 1'b0;
       installed <= 1'b0;
@@ -221,14 +225,22 @@ module plb_redirect (
       if (install) begin
         active_valid <= 1'b1;
         active_release <= 1'b0;
+        marker_granted <= 1'b0;
         marker_sent <= 1'b0;
+        marker_left <= 1'b0;
         drained <= 1'b0;
       end else begin
         if (active_valid && (drain_busy == 4'd0)) begin
           drained <= 1'b1;
         end
         if (marker_valid && marker_grant) begin
+          marker_granted <= 1'b1;
+        end
+        if (marker_granted && marker_out[active_old[2:0]]) begin
           marker_sent <= 1'b1;
+        end
+        if (marker_sent) begin
+          marker_left <= 1'b1;
         end
         if (return_taken) begin
           active_release <= 1'b1;
@@ -258,7 +270,7 @@ module plb_redirect (
   // The drain check is registered to keep the L4 compare out of the arbiters' grant path. It
   // stays true once seen, because every request resolved after the install is bound for a park buffer.
   assign drain_bucket = active_bucket;
-  assign marker_valid = active_valid && !active_release && !marker_sent && drained;
+  assign marker_valid = active_valid && !active_release && !marker_granted && drained;
   assign marker_pool = active_old;
   assign marker_index = active_index;
 
@@ -275,8 +287,11 @@ module plb_redirect (
     return_tag <= mret_tag;
   end
 
-  // Take only the awaited tag on the old pool's responder
-  assign return_taken = active_valid && !active_release && marker_sent
+  // Take only the awaited tag on the old pool's responder, once the marker has left
+  // The marker can wait in the old pool's FIFO while its responder has no credits, so the grant into the FIFO
+  // does not allow a return. marker_left rises one edge after marker_sent, so a return registered from the
+  // cycle of the marker's own transfer is still dropped.
+  assign return_taken = active_valid && !active_release && marker_left
                      && return_valid[active_old[2:0]] && (return_tag[active_old[2:0]] == active_index);
 
   always_comb begin
@@ -287,16 +302,12 @@ module plb_redirect (
     end
   end
 
-  // Pulse marker_drop once for each dropped return
-  assign marker_drop = (drop_backlog != 6'd0);
-
+  // Pass on the count of each cycle's drops, up to eight
   always_ff @(posedge clk) begin
     if (rst) begin
-      drop_backlog <= 6'd0;
-    end else if (7'(drop_backlog) + 7'(drops) - 7'(marker_drop) > 7'd63) begin
-      drop_backlog <= 6'd63;
+      drop_count <= 4'd0;
     end else begin
-      drop_backlog <= drop_backlog + 6'(drops) - 6'(marker_drop);
+      drop_count <= drops;
     end
   end
 

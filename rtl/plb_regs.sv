@@ -22,7 +22,7 @@ module plb_regs #(
   input  logic        move_refused,
   input  logic        move_busy,
   input  logic        migration_done,
-  input  logic        marker_drop,
+  input  logic [3:0]  drop_count,
   input  logic [5:0]  live_count,
   input  logic        fill_done,
   input  logic        pass_running
@@ -119,7 +119,7 @@ module plb_regs #(
       marker_drops <= '0;
     end else begin
       migrations <= migrations + 16'(migration_done);
-      marker_drops <= marker_drops + 16'(marker_drop);
+      marker_drops <= marker_drops + 16'(drop_count);
     end
   end
 

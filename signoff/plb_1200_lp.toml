@@ -92,6 +92,14 @@ plusargs = ["+test=fill", "+test=fill +seed=2",
             "+test=l4_wait", "+test=l4_wait +seed=2"]
 timescale = "1ns/1ps"
 
+# Marker returns taken only after the marker has left, and every dropped return counted
+[[extra_bench]]
+top = "plb_marker_tb"
+files = ["tb/plb_tb_pkg.sv", "tests/bench/plb_marker_tb.sv"]
+plusargs = ["+test=burst", "+test=burst +seed=2",
+            "+test=early_return", "+test=early_return +seed=2", "+test=early_return +seed=3"]
+timescale = "1ns/1ps"
+
 # Scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

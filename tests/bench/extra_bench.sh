@@ -2,7 +2,7 @@
 # Extra bench runs on the RTL
 #
 # usage: extra_bench.sh NAME WORK_DIR [SOURCE_DIR]
-# NAME is install or pools, for the bench top plb_NAME_tb in tests/bench/plb_NAME_tb.sv. SOURCE_DIR holds
+# NAME is install, pools or marker, for the bench top plb_NAME_tb in tests/bench/plb_NAME_tb.sv. SOURCE_DIR holds
 # design.json and the RTL it lists (the repository by default). The runs are those of the bench's
 # [[extra_bench]] entry in signoff/plb_1200_lp.toml, which the sign-off command runs only in its coverage and
 # mutant checks, so this script runs them on their own, in Verilator as the sign-off command runs benches.
