@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Hold scan and test mode off, because the functional mode never shifts and never bypasses the reset synchronizers.
+# Hold scan and test mode off, because the functional mode never shifts and runs every clock gate on its enable.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -38,8 +38,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
-# Bound each reset input and drop its hold check, because it is asynchronous to both clocks and is released
-# through its own two-flop synchronizer (or straight, in test mode, while the clocks are held).
+# Bound each reset input and drop its hold check, because it is asynchronous to both clocks and feeds only its
+# own two-flop synchronizer, which releases it on the clock in every mode.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
