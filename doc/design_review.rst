@@ -78,8 +78,8 @@ Murphi models are in model/protocol.
      - A write-back read in an idle L2 slot while L3 is stalled changes the
        stalled request's pool.
      - medium
-     - L3 captures its entry whenever it cannot advance, and a write-back uses
-       an L2 slot only when L3 advances.
+     - L3 captures its entry whenever it cannot advance, so a write-back read
+       in a free L2 slot leaves a stalled request's pool as it was.
      - Pipeline model; RTL assertion that a stalled L3 pool never changes.
    * - R8
      - Requests of one initiator on two lanes can be reordered in ``PARK``.

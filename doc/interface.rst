@@ -203,7 +203,8 @@ the descriptor freely while ``rxN_ready`` is low.
 ``rxN_ready`` is low during a core reset and while the ownership tables are
 filled after it (see Resets). It also falls when the lane's pipeline is full,
 which happens when a pool FIFO ahead of the lane is full or the lane's park
-buffer is full.
+buffer is full, and for up to two cycles when a migration writes the lane's
+ownership table.
 
 Ownership and pools
 ~~~~~~~~~~~~~~~~~~~
@@ -223,7 +224,8 @@ Responder N receives at most one transfer per cycle. It serves its pools
 credit count for each responder, 16 after a core reset. Every transfer,
 request or marker, uses one credit, and the block never sends with a count of
 zero. Each cycle with ``rspN_credit`` high returns one credit. The count never
-rises above 16, so a return beyond that is ignored. The block registers each
+rises above 16, so a return beyond that is ignored. A return and a transfer
+counted in the same cycle cancel, also at 16. The block registers each
 return at the port, so a credit returned in cycle t is counted from cycle
 t + 2. A responder that had no credits and holds a waiting request or
 marker makes exactly one transfer, with ``rspN_valid`` high, in cycle t + 3. The responder must return
@@ -234,8 +236,9 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without contention (empty pool FIFOs, credits available, no migration of the
-bucket), a request taken in cycle 0 appears with ``rspN_valid`` high in cycle
-6. The requirement allows 12.
+bucket, no table write-back in the lane), a request taken in cycle 0 appears
+with ``rspN_valid`` high in cycle 6. A table write-back delays the requests in
+the lane by up to two cycles. The requirement allows 12.
 
 With keys spread evenly, every lane valid in every cycle and credits returned
 promptly, the block carries at least 3.6 requests per cycle at 32 pools. Two
@@ -301,16 +304,19 @@ As seen at the ports, a migration of ``B`` from ``H`` to ``C`` does this:
    ``{59'b0, tag}``, where ``tag`` is the redirect entry index.
 3. The responder returns the marker on ``rspN_mret_valid`` with
    ``rspN_mret_tag`` = ``tag`` once every request ahead of it has been
-   handled. Requests for ``B`` wait in the park buffers meanwhile.
+   handled, in a cycle after the marker's transfer. Requests for ``B`` wait in
+   the park buffers meanwhile.
 4. The parked requests then leave on ``C``'s responder, each lane's in its
    arrival order, and later requests for ``B`` follow them.
 
 The engine starts the next migration once the previous one has left
-``RELEASE``. A lane that keeps sending requests for ``B`` during ``RELEASE``
-does not stop the release, because nothing is parked after the marker returns.
-A park buffer empties at one request per cycle unless the new pool is full, so
-``RELEASE`` ends within 256 cycles plus the time that ``C``'s pool waits for
-credits.
+``RELEASE``. A pass whose move must wait for that, or for a free redirect
+entry, runs on until it installs the move, with ``STATE`` bit 9 high. A lane
+that keeps sending requests for ``B`` during ``RELEASE`` does not stop the
+release, because nothing is parked after the marker returns. ``C``'s pool takes
+one request per cycle, round robin over the lanes, so ``RELEASE`` ends within
+1,030 cycles of the marker return plus the cycles in which ``C``'s pool is
+full.
 
 Sampled loads
 ~~~~~~~~~~~~~
@@ -347,11 +353,16 @@ waited that long for a full pool FIFO, still counts towards ``H``.
 Marker returns
 ~~~~~~~~~~~~~~
 
-A marker return is taken only if its tag is the index of the entry in
-``PARK`` whose marker has been sent, and only on responder (old pool mod 8).
-Every other return (an unknown tag, a tag of an entry in another state, a
-second return, the wrong responder, or a return while the core is in reset) is
-dropped, and register ``MARKER_DROPS`` counts it.
+A marker is sent when its transfer leaves on responder (old pool mod 8), with
+``rspN_valid`` and ``rspN_marker`` high. Entering the old pool's FIFO is not
+sending, and the marker can wait there while the responder has no credits. A
+marker return is taken only if it comes in a cycle after that transfer, its
+tag is the index of the entry in ``PARK``, and it comes on responder (old pool
+mod 8). Every other return (an unknown tag, a tag of an entry in another
+state, a second return, the wrong responder, or a return before its marker has
+left or in the cycle of its transfer) is dropped, and register
+``MARKER_DROPS`` counts it. A return while the core is in reset is ignored and
+not counted.
 
 Where requests meet
 -------------------
@@ -378,12 +389,22 @@ Where requests meet
      - Carried out as a migration, so order is kept.
    * - A ring move of a bucket that is still in migration
      - Held pending (``MOVE_STATUS.pending``) until that migration is over,
-       then carried out from the bucket's owner at that time.
+       then carried out from the bucket's owner at that time, also when it
+       names that migration's new pool, which then completes with no
+       migration.
    * - A ring move while a rebalance pass runs
      - Held pending (``MOVE_STATUS.pending``) at least until the pass ends,
        when ``STATE`` bit 9 falls, about ``POOLS`` + 4,230 core cycles after
-       the pass started. The engine's own move of that pass, if any, goes
-       first, and the commanded move then starts as any migration does.
+       the pass started (128 when it started with ``CONTROL`` bit 0 clear),
+       or later, when its move waits. The engine's own move of that pass, if
+       any, goes first, and the commanded move then starts as any migration
+       does.
+   * - A ring move while all 32 redirect entries are live
+     - Held pending (``MOVE_STATUS.pending``) until an entry is ``FREE``.
+   * - A ring move written during the table fill after a core reset
+     - Held pending until the fill ends. A move to the pool that already owns
+       the bucket completes earlier, once the load counters are filled, about
+       130 cycles into the fill.
    * - A ring move to a pool of ``POOLS`` or more
      - Refused, ``MOVE_STATUS.refused`` is set, nothing moves.
    * - A ring move while another is pending
@@ -468,8 +489,9 @@ These registers sit in the ring node and answer at once.
      - ``CMD``
      - WO
      - \-
-     - Bit 15: 1 write, 0 read. Bits 7:0 core register address. A write starts
-       a core access unless one is under way.
+     - Bit 15: 1 write, 0 read. Bits 7:0 core register address. Bits 14:8
+       are ignored. A write starts a core access unless one is under way.
+       Reads as zero.
    * - others
      - \-
      - RO
@@ -484,6 +506,8 @@ access completes within 12 ``ring_clk`` cycles of the ``CMD`` frame.
 Core registers
 ~~~~~~~~~~~~~~
 
+Bits that a register does not define read as zero and ignore writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -497,14 +521,16 @@ Core registers
      - RW
      - 0x0001
      - Bit 0 enables the rebalance engine's own moves. Commanded moves run
-       either way.
+       either way. A pass reads the bit when it starts. With the bit clear,
+       windows still end, and the pass only clears the load counters (128
+       core cycles).
    * - 0x01
      - ``WINDOW``
      - RW
      - 1024
      - Samples per rebalance window. Every fourth cycle one lane, taken in
        turn, is sampled if a request leaves its L4 stage in that cycle, so a
-       window takes longer under light traffic. 0 counts as 1.
+       window takes longer under light traffic. A write of 0 is stored as 1.
    * - 0x02
      - ``MOVE_BUCKET``
      - RW
@@ -514,8 +540,8 @@ Core registers
      - ``MOVE_POOL``
      - RW
      - 0
-     - Bits 5:0 target pool. A write commands the move of ``MOVE_BUCKET`` to
-       this pool.
+     - Target pool. A value of 64 or more is stored as 63, so the move is
+       refused. A write commands the move of ``MOVE_BUCKET`` to this pool.
    * - 0x04
      - ``MOVE_STATUS``
      - RO
@@ -533,7 +559,8 @@ Core registers
      - ``MARKER_DROPS``
      - RO
      - 0
-     - Marker returns dropped, modulo 65,536.
+     - Marker returns dropped, up to eight in one cycle (one per
+       responder), modulo 65,536.
    * - 0x07
      - ``STATE``
      - RO
@@ -576,12 +603,13 @@ exactly as it is without the register. A move also needs a bucket ``B`` with
 1 <= load(B) < load(H) - load(C), so any difference below 2 moves nothing,
 and ``MIN_GAP`` values 0, 1 and 2 behave alike.
 
-No lane is sampled while a pass runs, so the pool loads of a pass add up to
-the samples of its window. The loads of the buckets that a pool owns at the
+No lane is sampled while a pass runs, or while a commanded move whose bucket
+is not in migration waits to be installed, so the pool loads of a pass add up
+to the samples of its window. The loads of the buckets that a pool owns at the
 pass need not add up to the pool's load, because a bucket that moved in the
 window leaves the samples taken before its install on its old pool (see
-Sampled loads). The sample count of a window is ``WINDOW`` (1 when ``WINDOW``
-is 0) unless ``WINDOW`` was written during the window, because a window ends
+Sampled loads). The sample count of a window is ``WINDOW`` unless ``WINDOW``
+was written during the window, because a window ends
 as soon as its sample count reaches ``WINDOW``. load(H) - load(C) therefore
 never exceeds the window's samples, and a ``MIN_GAP`` above them stops every
 move of the engine's own. When every sample of a window counts towards one
@@ -590,8 +618,8 @@ is known exactly. 0xFFFF still lets a pass move a bucket when ``WINDOW`` is
 65,535 and every sample of the window fell on one pool, because no bucket's
 load then reaches the difference (a lone bucket's load stops at 1,023).
 Commanded moves (``MOVE_POOL``) never read ``MIN_GAP``, and
-``CONTROL`` bit 0 clear stops the engine's own moves whatever ``MIN_GAP``
-holds.
+``CONTROL`` bit 0 clear at the start of a pass stops its move whatever
+``MIN_GAP`` holds.
 
 A pass starts in the core cycle in which ``STATE`` bit 9 rises. It reads
 ``MIN_GAP`` once, in the core cycle in which it has scanned all 4,096 buckets
@@ -601,9 +629,10 @@ write carried out in that cycle or later applies from the next window's pass.
 A pass therefore decides on one value, the old or the new, never on a mix of
 their bits. A core write through the ring reaches the core at a time that is
 not defined in core cycles, so a write made while a pass runs or may start
-can apply to either pass. When a test needs
-to know which pass a write applies to, write ``MIN_GAP`` with ``CONTROL``
-bit 0 clear, or with every ``rxN_valid`` held low since ``STATE`` bit 9 was
+can apply to either pass. When a test needs to know which pass a write
+applies to, write ``MIN_GAP`` once ``CONTROL`` bit 0 is clear and ``STATE``
+bit 9 has been read low, because a pass that starts with the bit clear reads
+no ``MIN_GAP``, or with every ``rxN_valid`` held low since ``STATE`` bit 9 was
 read low, because a window then cannot end.
 
 A core reset returns ``MIN_GAP`` to 0, also a value written in the few core
@@ -634,8 +663,11 @@ A core reset alone clears every lane pipeline, pool FIFO, park buffer,
 redirect entry, load counter and credit count (back to 16), and the core
 registers go to their reset values. It then refills the ownership tables with
 ``bucket mod POOLS``, which takes 256 cycles, and ``rxN_ready`` rises after
-that. Responder outputs are low from the reset on, and credit and marker
-returns are ignored until the reset ends.
+that. Counting the first ``core_clk`` edge that finds ``core_rst_n`` high as
+cycle 0, ``rxN_ready`` is first high in cycle 260 (261 when the synchronizer
+takes a third cycle). Responder outputs are low from the reset on, and credit
+and marker returns are ignored until the reset ends. Marker returns during the
+table fill are dropped and counted.
 
 The responder pipelines across the die must be reset together with
 ``core_rst_n``, because their credit and marker state cannot be recovered from

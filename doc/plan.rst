@@ -215,17 +215,18 @@ A migration runs as follows.
    high and the entry index in the descriptor, and it uses a credit like any
    other transfer.
 4. A marker return is taken only if its tag names the entry in ``PARK`` whose
-   marker has been sent, and only on responder H mod 8. Anything else is
-   dropped and counted. The entry moves to ``RELEASE``. Park writes already
-   resolved in ``PARK`` still complete. Each park buffer then only reads,
-   releasing to C through its lane's crossbar port ahead of the lane's own
-   traffic, in arrival order.
+   marker has left on responder H mod 8, and only on that responder. Anything
+   else is dropped and counted. The entry moves to ``RELEASE``. Park writes
+   already resolved in ``PARK`` still complete. Each park buffer then only
+   reads, releasing to C through its lane's crossbar port ahead of the lane's
+   own traffic, in arrival order.
 5. When every lane's release is complete, the entry moves to ``REDIRECT``.
    B's new owner is written into the four tables by read-modify-write (the
    SRAMs have no write mask). Each lane table has at most one read-modify-write
-   in flight. A write-back uses an L2 slot only when L2 is empty and L3
-   advances in that cycle, and after 64 cycles without one it holds L1 for a
-   cycle to make a slot.
+   in flight. A write-back reads its word in a cycle in which L2 is free
+   (empty, or its request moves on to L3) and L1 moves nothing into it. After
+   64 cycles without one it holds L1 for a cycle to make a slot, and the write
+   itself holds L1 for a cycle.
 6. The entry returns to ``FREE`` once the four tables are written and no
    request that read the old value remains in L2 or L3.
 
