@@ -524,13 +524,15 @@ build-outside:
 # Earlier releases, rebuilt from their release commits
 # A release is extracted into build/release-NAME/source, whose build/ links to build/release-NAME/build, and its own
 # make signoff runs there with an empty home folder, under the limits and scripts that it was released with.
-# Releases 2.0 and 2.1 carry their sign-off records, so their make signoff runs as the release bar.
+# Releases 2.0, 2.1 and 2.2 carry their sign-off records, so their make signoff runs as the release bar.
 RELEASE_COMMIT_1.0 := 31c97b80eff605943785757efe6f7a23694ceed9
 RELEASE_COMMIT_1.1 := 774fefd1aacea26f0033d43cfa95287318912818
 RELEASE_COMMIT_2.0 := d3e9c64be544fcfe8631ec5ea0ac6b3713af1b9c
 RELEASE_ARGS_2.0 := SIGNOFF_ARGS=--release
 RELEASE_COMMIT_2.1 := c2012ddeadc867f9f6039074ffc178b16839f2c5
 RELEASE_ARGS_2.1 := SIGNOFF_ARGS=--release
+RELEASE_COMMIT_2.2 := a1ac5fdcf9cc22da810c9b167a6b3e0390da3b89
+RELEASE_ARGS_2.2 := SIGNOFF_ARGS=--release
 RELEASE ?= 1.1
 RELEASE_DIR = $(shell realpath -m build)/release-$(RELEASE)
 .PHONY: release-rebuild
