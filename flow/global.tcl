@@ -35,6 +35,7 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set row_height [$row_site getHeight]
 set site_width [$row_site getWidth]
 set macro_gates 0
+set gate_spots {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
@@ -48,10 +49,24 @@ foreach inst [$block getInsts] {
     set gate_width [[$inst getMaster] getWidth]
     if {[$pin_box xMin] - [$macro xMin] < [$macro xMax] - [$pin_box xMax]} {
         set x [expr {[$macro xMin] - $gate_width - 2 * $site_width}]
+        set outward -1
     } else {
         set x [expr {[$macro xMax] + 2 * $site_width}]
+        set outward 1
     }
     set y [expr {int(round(double(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row_height - 0.5)) * $row_height + [$core yMin]}]
+
+    # Step a gate a whole gate away from the macro when another stands in its column within a row
+    # The read and write clock pins of a counter regfile lie one row apart, and the router closed M1 rings
+    # between the clock pins of two gates stacked at one x. A gate's clock pin runs along its whole width, so
+    # a step of a few sites left the rings.
+    foreach spot $gate_spots {
+        lassign $spot other_x other_y
+        if {$other_x == $x && abs($other_y - $y) <= $row_height} {
+            set x [expr {$x + $outward * ($gate_width + 2 * $site_width)}]
+        }
+    }
+    lappend gate_spots [list $x $y]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr macro_gates

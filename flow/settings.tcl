@@ -109,7 +109,7 @@ set repair_cap_margin 10
 set repair_setup_margin 10
 
 set cts_max_skew 45
-set cts_buffer_distance 50
+set cts_buffer_distance 55
 set repair_hold_margin 5
 
 set eco_hold_margin 5
