@@ -280,6 +280,24 @@ spare flops load constants in capture. A metal-only change of the block keeps
 every cell in its place, so the chip's base layers stay valid, and only the
 block's views over its metal layers change.
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of the redirect table that 2.2 carried. The
+clocks, modes, ports, outline, pins, pin order and scan chain lengths are
+those of 2.2, and the block keeps its spare clusters. What changes for you:
+
+* ``MARKER_DROPS`` counts every dropped marker return, up to eight in a
+  cycle. In 2.2 it lost drops that came faster than one a cycle.
+* A marker return counts only in a cycle after the marker's transfer on
+  ``rspN``. A return of a marker that the responder has not yet received is
+  dropped and counted (interface specification, section Marker returns).
+* Every view, because synthesis and layout are new.
+* The reason text above the reset exception in the SDC files now says that
+  each reset goes only into its two-flop synchronizer, which releases it on
+  the clock in every mode. There is no test-mode path around the
+  synchronizers.
+
 Hand-off views
 --------------
 

@@ -386,7 +386,7 @@ module plb_marker_tb;
     end
   endfunction
 
-  // A return is taken only on the old pool's responder, with the tag of a marker sent in an earlier cycle, once
+  // Take a return only on the old pool's responder, with the tag of a marker sent in an earlier cycle, and only once
   function automatic void observe_returns();
     for (int r = 0; r < RESPONDERS; r++) begin
       if (rsp_mret_valid[r]) begin
