@@ -813,6 +813,59 @@ The sign-off record (run ``r22-record``) gives setup +32.7 ps at SS, hold
 spares take 0.26 mW and the extra tree levels 0.51 mW. Static IR drop is at
 most 0.99%.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with two faults of the redirect table mended. The
+function at the ports is the one that the interface specification gives
+(section Marker returns), the testbench stays fixed, and the clocks, modes,
+ports, outline, pins, pin order, macros and spare plan are those of 2.2. It is
+signed off with ``signoff/plb_1200_lp.toml`` under the limits of 2.2. The RTL
+changes, so the implementation is new from synthesis to GDS.
+
+* ``MARKER_DROPS`` counts every dropped marker return. The redirect table
+  registers the number of returns dropped in each cycle, 0 to 8, and the core
+  registers add it to ``MARKER_DROPS`` in the next cycle. The count of 2.2
+  went through a 6-bit backlog that passed on one drop a cycle, so more than
+  one drop a cycle for long enough filled it and lost the rest.
+* A marker return is taken only after the marker has left. The flag set when
+  the crossbar takes the marker into the old pool's FIFO ends the marker's
+  request and nothing else. A second flag is set when the marker's transfer
+  leaves on responder (old pool mod 8), and a return with the entry's tag is
+  taken from the cycle after that transfer on. The marker can wait in the
+  FIFO while the responder has no credits, and in 2.2 a return in that time
+  released the parked requests to the new pool ahead of the marker.
+
+A metal-only change on the spares of 2.2 was not tried. The count needs an
+adder of eight one-bit inputs and a 4-bit input on the register's
+incrementer, about 20 XOR functions with their carries, while a full spare
+cluster holds one ``XOR2``, so the change would have drawn on clusters across
+much of the band.
+
+Layout of 2.3
+~~~~~~~~~~~~~
+
+The flow is that of 2.2 with two changes (runs/release-2.3.rst). On the new
+netlist the 50 um bound on tree wires gave 380.5 ps of insertion at SS, over
+the 380 ps target, with every register between 350 and 380 ps. The bound is
+now 55 um. The two clock gates of a counter regfile stand one row apart
+beside its read and write clock pins, and a gate's clock pin runs along its
+whole width, so the router closed M1 rings between two gates at one x. The
+second gate of such a pair now stands a whole gate further from the macro,
+so that its far edge is 5.4 um from the macro.
+
+On the layout of run ``r23-trial-7`` skew is 52.3 ps at SS and 32.9 ps at
+FF, and insertion 355.0 and 212.0 ps. The chains hold 2,319 flops each in
+chains 0 to 5, 2,313 in chain 6 and 107 in chain 7, as in 2.2. The sign-off
+record (run ``r23-record``) gives setup +37.2 ps at SS, hold +25.9 ps at SS
+and +8.6 ps at FF, 96.3 mW on the workload and a static IR drop of at most
+1.10%.
+
+Metal-only changes start from the routed layout of the release commit of
+2.3, under the rules of section Metal-only changes on 2.2. That commit
+rebuilds the synthesized netlist and the routed DEF with the hashes recorded
+in runs/ (release-2.3.sha256).
+
 Floorplan
 ---------
 

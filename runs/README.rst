@@ -682,6 +682,94 @@ give hold at FF.
      - 0
      - 13,879
      - `spares-2.2 <spares-2.2.rst>`_
+   * - ``r23-trial-1``
+     - 40
+     - GDS, flow of 2.2
+     - 92,930
+     - 39.3
+     - 0.0
+     - 25.5
+     - 3
+     - 0
+     - 13,816
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-2``
+     - 40
+     - GDS, tree wires at most 60 um
+     - 91,368
+     - 43.3
+     - 0.0
+     - 24.7
+     - 1
+     - 0
+     - 13,707
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-3``
+     - 40
+     - GDS, 50 um, no BUFx4 in the tree
+     - 92,156
+     - 25.0
+     - 0.0
+     - 25.5
+     - 2
+     - 0
+     - 13,793
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-4``
+     - 40
+     - GDS, 60 um, counter gates stepped 6 sites
+     - 91,865
+     - 17.8
+     - 0.0
+     - 26.2
+     - 1
+     - 0
+     - 13,757
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-5``
+     - 40
+     - GDS, as r23-trial-4 with tree skew limit 40 ps
+     - 91,677
+     - 35.3
+     - 0.0
+     - 25.9
+     - 5
+     - 0
+     - 13,727
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-6``
+     - 40
+     - GDS, 55 um, counter gates stepped 6 sites
+     - 91,656
+     - 41.5
+     - 0.0
+     - 24.3
+     - 1
+     - 0
+     - 13,731
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-trial-7``
+     - 40
+     - GDS, 55 um, counter gates stepped a whole gate
+     - 92,295
+     - 34.2
+     - 0.0
+     - 26.0
+     - 5
+     - 0
+     - 13,803
+     - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-record``
+     - 40
+     - full sign-off with --record, release 2.3
+     - 92,295
+     - 37.2
+     - 0.0
+     - 25.9
+     - 5
+     - 0
+     - 13,803
+     - `release-2.3 <release-2.3.rst>`_, excerpt in ``r23-record/``
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of
@@ -693,4 +781,5 @@ overflow count. Rows from ``r2-trial-1`` on are runs of release 2.0 at 833 ps
 and give the flow's own final timing, and those of its sign-off runs the
 command's. Rows from ``r21-trial-1`` on are runs of release 2.1, with the SRAM
 clock gates. Rows from ``r22-trial-1``
-on are runs of release 2.2, with spare cells.
+on are runs of release 2.2, with spare cells, and rows from ``r23-trial-1`` on
+runs of release 2.3, with the marker return fixes.

@@ -7,18 +7,108 @@ and queues the request for one of eight responder pipelines. A rebalance
 engine moves hot buckets to cold pools one at a time, and a redirect table
 with park buffers keeps each initiator's requests in order while a bucket
 moves. The block `plb` is built flat on ASAP7 at the SS corner under a
-long-life grade, with 40 pools and 20 SRAM macros, at 1.2 GHz. Release 2.2
-is release 2.1 with spare cells in its base layers, so that later fixes can
-be made as metal-only changes. Release 2.1 gated the clock of every SRAM for
-less power, and releases 1.0 and 1.1 ran at 1.1 GHz.
+long-life grade, with 40 pools and 20 SRAM macros, at 1.2 GHz. Release 2.3
+mends two faults of the redirect table in the marker returns. Release 2.2
+placed spare cells in the base layers for later metal-only changes, release
+2.1 gated the clock of every SRAM for less power, and releases 1.0 and 1.1
+ran at 1.1 GHz.
 
 ![Routed layout of plb](doc/plb_layout.png)
 
 The picture is `doc/plb_layout.png`, written by `make picture` from the
-routed layout of run `r22-trial-3` (runs/spares-2.2.rst), which is the
-layout of release 2.2, with the supply grid left out. `doc/plb_spares.png`,
+routed layout of run `r23-trial-7` (runs/release-2.3.rst), which is the
+layout of release 2.3, with the supply grid left out. `doc/plb_spares.png`,
 written by `make picture-spares` from the placed layout, shows the spare
 clusters over the macros, the halos, the keep-out and the regions.
+
+## Release 2.3
+
+Release 2.3 keeps the clocks, the modes, the ports, the outline, the pins,
+the pin order, the macros and the spare clusters of release 2.2, and the
+testbench stays fixed. The RTL changes, so synthesis and the layout are new,
+signed off with `signoff/plb_1200_lp.toml` under the limits of 2.2, the
+120 mW goal included (doc/plan.rst, section Release 2.3). What changed:
+
+* `MARKER_DROPS` counts every dropped marker return, up to eight in a cycle.
+  In 2.2 the drops of a cycle went into a backlog that passed on one drop a
+  cycle and stopped at 63, so 204 returns on three responders in 68 cycles
+  read as 130.
+* A marker return is taken only in a cycle after the marker's transfer on
+  responder (old pool mod 8). In 2.2 a return was taken once the crossbar had
+  put the marker into the old pool's FIFO, where it waits while the
+  responder has no credits, and the parked requests of the bucket then left
+  on the new pool ahead of the marker.
+* A fourth bench, `plb_marker_tb` (tb/README.rst, section Marker bench),
+  written from the interface specification, covers both faults. Its five runs
+  fail on the RTL of 2.2 and pass on 2.3, `make marker-bench-fault` shows them
+  failing on three planted faults, and both targets run in `make ci` and
+  `make signoff`. The fixed bench passes unchanged.
+* The reason text of the reset exception, which the hand-off SDC files copy,
+  named a test-mode release that does not exist. Each reset goes only into
+  its two-flop synchronizer, which releases it on the clock in every mode.
+* The tree builder bounds wires between tree cells at 55 um (2.2: 50), and
+  the second clock gate of a counter regfile stands a whole gate away from
+  the first. On the new netlist the flow of 2.2 gave 380.5 ps of insertion
+  against 380, and a 60 um bound let the router close M1 rings between the
+  stacked gates (runs/release-2.3.rst).
+* The interface specification and the plan now state the release time of a
+  migration, the table write-back stalls, what `CONTROL` bit 0 does to a
+  pass, marker returns in reset and in the table fill, the first cycle of
+  `rxN_ready` after a core reset, and the register field rules.
+* `make release-rebuild RELEASE=2.2` rebuilds release 2.2 from its commit.
+
+The changes were made as a new layout, not as a metal-only change on the
+spares of 2.2. The count needs about 20 XOR functions with their carries and
+a full spare cluster holds one `XOR2`, so such a change would have drawn on
+clusters across much of the band. It was not tried.
+
+Release 2.3 is signed off on the layout of run `r23-trial-7`.
+`make signoff-record` on the build of commit `aa1a203`, from which the release
+commit differs only in documents, run records and one comment of the marker
+bench (run `r23-record`, the command 61.5 minutes at `-j 8` with 26.5 GiB at
+most, alone on the machine), gave
+
+    SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+in both modes at every corner, with the power goal met (96.3 mW against 120),
+and wrote its figures to `runs/signoff.csv`. Every own check beside it passed,
+each also shown failing on its damaged input, and `.ci/run` passed in a fresh
+clone of the tree of `aa1a203` with no `build/` and an empty home folder in 11
+minutes 35 seconds (run `ci-aa1a203`).
+
+What stays open, with its reason:
+
+* Clock skew at SS is 52.3 ps against the 60 ps limit (2.2: 44.2 ps), with
+  insertion at 355.0 ps. The longer tree wires that win back insertion
+  spread the routed arrivals: 46.5 to 56.3 ps over the trials at 55 and
+  60 um.
+* Mutants 18 and 109 survive, argued in tb/README.rst (section Surviving
+  mutants) to change no port or register. The release count uses the
+  design's own bench alone, which leaves mutant 97 as well.
+* The marker bench runs at `POOLS` 40 only, with one redirect entry live at a
+  time, so a return with the tag of another entry in `PARK` is not covered,
+  and its bursts run without traffic or a live migration. The interface gives
+  no latency for `MARKER_DROPS`, and the bench reads it 600 cycles after a
+  burst.
+* The pipeline model of the protocol takes a table write-back slot only when
+  L3 is empty or advances, while the RTL also takes one while a request waits
+  in L3, whose captured entry keeps its pool. The model was not run with the
+  RTL's rule. The RTL assertion that a stalled L3 pool never changes runs in
+  every simulation.
+* The first cycle of `rxN_ready` after a core reset, 260, was measured in
+  simulation and by the four-state reset check. The 261 given for a
+  synchronizer that takes a third cycle is derived, since a simulation
+  without delays never takes it.
+* The floorplan check has no list of spares in use, so the first metal-only
+  change must add one for the spares that it connects (doc/plan.rst,
+  section Metal-only changes on 2.2).
+* The redirect table's registers (about 2.3 mW) are not gated, and no status
+  register shows a pass stopped by `MIN_GAP` (doc/design_review.rst, G1).
+* SRAM timing and power rest on typical-only views of the macros, so paths
+  through them and the power and IR figures are estimates.
+* The protocol models were not run again. The migration protocol is
+  unchanged, and the message model already treats a marker return taken
+  before the marker left as an error. The RTL now follows it.
 
 ## Release 2.2
 
@@ -89,95 +179,71 @@ planted fault of the own checks, and gave
 with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
 and the planted faults on 9 of 9: 103 minutes in all, the sign-off
 command 97.7 minutes at `-j 8` with 26.9 GiB at most. Nothing else ran
-on the machine beside it. Release 2.2 is commit `a1ac5fd`; later commits
-change only the README, runs/ and doc/.
-
-What stays open, with its reason:
-
-* Mutants 18 and 110 survive, argued in tb/README.rst (section Surviving
-  mutants) to change no port or register. The release count uses the
-  design's own bench alone, which leaves mutant 97 as well.
-* Insertion delay at SS is 372.0 ps against the 380 ps limit. The 50 um
-  bound on tree wires added about 56 ps, and a bound of 70 um, which gave
-  344 ps, left 57.4 ps of skew and a routing ring that the router could not
-  open (runs/spares-2.2.rst, r22-trial-4).
-* The two gates of each counter regfile stand in adjacent rows at one x,
-  where both routing rings of the trials formed. The routed repair stage
-  opens such rings, and moving one gate was not tried.
-* The floorplan check has no list of spares in use, so the first metal-only
-  change must add one for the spares that it connects (doc/plan.rst,
-  section Metal-only changes on 2.2).
-* The redirect table's registers (about 2.4 mW) are not gated, and no status
-  register shows a pass stopped by `MIN_GAP` (doc/design_review.rst, G1).
-* SRAM timing and power rest on typical-only views of the macros, so paths
-  through them and the power and IR figures are estimates.
-* The protocol models were not run again, since the migration protocol is
-  unchanged since release 1.0.
+on the machine beside it. Release 2.2 is commit `a1ac5fd`.
 
 ## Targets and results
 
-Figures of release 2.2 come from run `r22-record` (the sign-off command on
-the layout of run `r22-trial-3`, built from commit `c8e8822`, whose design
-files are those of the release commit), with the own checks on the same
-layout and CI run `ci-e006a6a` for the views and the pin order, unless the
-last column names another run. Those of release 2.1 come from run
-`r21-record` on the layout of `r21-trial-2` (commit `6e578c8`, released as
-`c2012dd`).
+Figures of release 2.3 come from run `r23-record` (the sign-off command on
+the layout of run `r23-trial-7`, built from commit `aa1a203`), with the own
+checks beside it on the same layout, unless the last column names another
+run. Those of release 2.2 come from run `r22-record` on the layout of
+`r22-trial-3` (commit `c8e8822`, released as `a1ac5fd`), with CI run
+`ci-e006a6a` for the views and the pin order. The marker bench's figure for
+2.2 is its run on the RTL of `a1ac5fd`.
 
-| Target | Limit of 2.1 and 2.2 | Release 2.2 | Release 2.1 | Source |
+| Target | Limit of 2.2 and 2.3 | Release 2.3 | Release 2.2 | Source |
 | --- | --- | --- | --- | --- |
-| Power on the workload | at most 120 mW | 95.9 mW (estimate) | 94.9 mW (estimate) | sign-off `power`, `goals` |
+| Power on the workload | at most 120 mW | 96.3 mW (estimate) | 95.9 mW (estimate) | sign-off `power`, `goals` |
 | Core period at SS | 0.833 ns | 0.833 ns | 0.833 ns | design list, sign-off `sdc` |
 | Throughput, even traffic | at least 3.64 requests/cycle | 3.85 | 3.85 | testbench `test=workload` |
 | Accept to responder output | at most 12 cycles | 6 | 6 | testbench `test=latency` |
 | Credit to transfer, no credits left | exactly 3 cycles | 3 | 3 | testbench `test=stalls` |
-| Cells | about 85,000 (ceiling 170,000) | 73,174 synthesized, 92,489 placed, 2,184 of them spares | 73,174 synthesized, 88,586 placed | sign-off `size`, flow report |
-| Setup at SS, grade derates, OCV | at least 0 | +32.7 ps | +47.4 ps | sign-off `slack` |
-| Hold at SS and FF | at least 0 | +25.3 ps SS, +7.9 ps FF | +24.0 ps SS, +7.7 ps FF | sign-off `slack` |
+| Cells | about 85,000 (ceiling 170,000) | 73,203 synthesized, 92,295 placed, 2,184 of them spares | 73,174 synthesized, 92,489 placed, 2,184 of them spares | sign-off `size`, flow report |
+| Setup at SS, grade derates, OCV | at least 0 | +37.2 ps | +32.7 ps | sign-off `slack` |
+| Hold at SS and FF | at least 0 | +25.9 ps SS, +8.6 ps FF | +25.3 ps SS, +7.9 ps FF | sign-off `slack` |
 | Crossings and resets, longest bound | at most 0.8 ns | 0.8 ns | 0.8 ns | sign-off `sdc` |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | sign-off `routing`, `drc` |
-| Coverage, lines and branches | 90% each | 99.4%, 98.5% | 99.4%, 98.5% | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 (own bench alone 18 of 20) | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | 99.7%, 98.8% | 99.4%, 98.5% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 (own bench alone 18 of 20) | 29 of 30, 19 of 20 (own bench alone 18 of 20) | sign-off `mutants` |
 | Planted faults | each fails its check | 9 of 9 | 9 of 9 | sign-off `faults` |
 | Transition, capacitance, fanout | 150 ps, Liberty, 24 | no pin over | no pin over | sign-off `electrical`, `make gate` |
 | Clock transition, SRAM clock pins included | 75 ps | no pin over | no pin over | `make gate`, sign-off `clocks` |
-| Static IR drop per rail | at most 3% | 0.99% at most | 1.03% at most | sign-off `ir` |
+| Static IR drop per rail | at most 3% | 1.10% at most | 0.99% at most | sign-off `ir` |
 | Die area, outline of 1.0 | 52,389 to 52,391 um2 | 52,390 um2 (255.312 x 205.200 um) | 52,390 um2 | sign-off `goals` |
-| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 61.8% routed | 61.0% routed | flow report |
-| SLVT share of cells, spares included | at most 28% | 8.7% | 6.3% | `make slvt` |
-| Clock skew, own measure, SRAM pins included | 60 ps | 44.2 ps at SS, 30.8 ps at FF | 43.6 ps at SS, 33.4 ps at FF | `make check-clock` |
-| Clock insertion delay | at most 380 ps | 372.0 ps at SS, 216.4 ps at FF | 304 ps at SS, 188 ps at FF | `make check-clock` |
-| Non-leaf clock wire on M5 to M7 | at least 90% | 95.7% | 97.2% | `make clock-layers` |
-| Spare clusters, reach | as planned, every site within 20 um | 78 full and 12 small, farthest site 19.44 um | no spares | `make check-floorplan`, `make check-floorplan-routed` |
-| Spare ties, outputs and flops | at most 24 loads a tie | 18 at most, outputs open, 168 flops in chains | no spares | `make check-floorplan-routed`, `make spares-fault` |
-| Scan shift through every chain | all 8 chains | pass, spare flops included | pass | `make scan-sim` |
-| No control output unknown after reset | none | pass, at 0.833 ns | pass | `make xcheck` |
+| Utilization (core less keep-out) | 62% at the freeze of 1.0 | 61.7% routed | 61.8% routed | flow report |
+| SLVT share of cells, spares included | at most 28% | 5.6% | 8.7% | `make slvt` |
+| Clock skew, own measure, SRAM pins included | 60 ps | 52.3 ps at SS, 32.9 ps at FF | 44.2 ps at SS, 30.8 ps at FF | `make check-clock` |
+| Clock insertion delay | at most 380 ps | 355.0 ps at SS, 212.0 ps at FF | 372.0 ps at SS, 216.4 ps at FF | `make check-clock` |
+| Non-leaf clock wire on M5 to M7 | at least 90% | 96.9% | 95.7% | `make clock-layers` |
+| Spare clusters, reach | as planned, every site within 20 um | 78 full and 12 small, farthest site 19.44 um | 78 full and 12 small, farthest site 19.44 um | `make check-floorplan`, `make check-floorplan-routed` |
+| Spare ties, outputs and flops | at most 24 loads a tie | 18 at most, outputs open, 168 flops in chains | 18 at most, outputs open, 168 flops in chains | `make check-floorplan-routed`, `make spares-fault` |
+| Scan shift through every chain | all 8 chains | pass, spare flops included | pass, spare flops included | `make scan-sim` |
+| No control output unknown after reset | none | pass, at 0.833 ns | pass, at 0.833 ns | `make xcheck` |
 | Installs while a lane waits in L3 (review H1) | every run passes, the planted fault fails | 3 of 3, fault caught | 3 of 3, fault caught | `make install-bench`, `make install-bench-fault` |
-| Full pool FIFOs, `MIN_GAP` extremes, L4 across a pass | every run passes, mutant 97 fails | 10 of 10, both fill runs fail on it | 10 of 10 | `make pools-bench`, `make pools-bench-fault` |
-| Final netlist equal to the RTL | proved | proved, spares included | proved | `make equivalence` |
+| Full pool FIFOs, `MIN_GAP` extremes, L4 across a pass | every run passes, mutant 97 fails | 10 of 10, both fill runs fail on it | 10 of 10, both fill runs fail on it | `make pools-bench`, `make pools-bench-fault` |
+| Marker returns and dropped-return count | every run passes, each planted fault fails | 5 of 5, 3 faults caught | 0 of 5 | `make marker-bench`, `make marker-bench-fault` |
+| Final netlist equal to the RTL | proved | proved, spares included | proved, spares included | `make equivalence` |
 | Layout gate | no failed item | 23 of 23 | 23 of 23 | `make gate` |
-| Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952 | `make pins` (CI) |
-| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal | `make views-equal-1.0` (CI) |
-| Hand-off views | every check | pass, every model arc within 1% | pass, every model arc within 1% | `make views` (CI) |
+| Pin order against the floorplan | every port in order | 952 of 952 | 952 of 952 | `make pins` |
+| Outline, pins and pin order of 1.0 | equal | equal (954 pins, 952 ports) | equal (954 pins, 952 ports) | `make views-equal-1.0` |
+| Hand-off views | every check | pass, latest arcs at SS and earliest at FF within 1% | pass | `make views` |
 
-Power by part, from `power/instances.tsv` of runs `r22-record` and
-`r21-power`, summed by `scripts/power_parts.py` with each SRAM's stated
+Power by part, from `power/instances.tsv` of runs `r23-record` and
+`r22-record`, summed by `scripts/power_parts.py` with each SRAM's stated
 power:
 
-| Part | Release 2.2 (mW) | Release 2.1 (mW) |
+| Part | Release 2.3 (mW) | Release 2.2 (mW) |
 | --- | --- | --- |
 | Ownership SRAMs, 8 | 13.57 | 13.57 |
 | Park SRAMs, 4 | 0.52 | 0.52 |
 | Counter regfiles, 8 | 3.62 | 3.62 |
 | Stated SRAM power of the limits | 48.40 | 48.40 |
 | SRAM and register clock gates | 0.10 | 0.10 |
-| Clock tree buffers | 5.12 | 4.61 |
-| Registers | 11.23 | 11.21 |
-| Other logic | 13.13 | 12.86 |
-| Spare cells, 2,184 | 0.26 | \- |
-| Whole block | 95.93 | 94.87 |
-
-The spares cost 0.26 mW, the extra tree levels 0.51 mW.
+| Clock tree buffers | 5.41 | 5.12 |
+| Registers | 11.24 | 11.23 |
+| Other logic | 13.15 | 13.13 |
+| Spare cells, 2,184 | 0.26 | 0.26 |
+| Whole block | 96.25 | 95.93 |
 
 ## Release 2.1
 
@@ -212,12 +278,12 @@ a clean build of commit `d3e9c64` (run `r2-release`) `SIGNOFF PASS plb_1200:
 
 ## Earlier releases
 
-Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from their release commits. `make
+Releases 1.0, 1.1, 2.0, 2.1 and 2.2 stay buildable from their release commits. `make
 release-rebuild RELEASE=NAME` extracts the commit into
 `build/release-NAME/source`, links its `build/` to `build/release-NAME/build`,
 and runs that commit's own `make signoff` there with an empty home folder,
-under the limits and scripts that it was released with (for 2.0 and 2.1 with
-`SIGNOFF_ARGS=--release`, since their commits carry their records). The folder
+under the limits and scripts that it was released with (for 2.0, 2.1 and 2.2
+with `SIGNOFF_ARGS=--release`, since their commits carry their records). The folder
 lies beside no fixed set of limits, so that run's `lock` check has nothing to
 compare and reads as not applicable.
 
@@ -227,6 +293,7 @@ compare and reads as not applicable.
 | 1.1 | `774fefd` (tag `v1.1`) | SIGNOFF PASS of `signoff/plb.toml` and `signoff/plb_eco.toml` (runs `signoff-9` and `signoff-10`), and the 1.0 hashes above, which its `make signoff` checks on the way |
 | 2.0 | `d3e9c64` | SIGNOFF PASS of the release bar of `signoff/plb_1200.toml` with its record of 17 figures (run `r2-record`: setup +61.8 ps, hold +9.1 ps, 170.58 mW, 73,022 synthesized cells) |
 | 2.1 | `c2012dd` | SIGNOFF PASS of the release bar of `signoff/plb_1200_lp.toml` with its record of 17 figures (run `r21-record`: setup +47.4 ps, hold +7.7 ps, 94.868 mW, 73,174 synthesized cells), and the synthesized netlist and routed DEF of run `r21-release` (runs/release-2.1-rebuild.rst) |
+| 2.2 | `a1ac5fd` | SIGNOFF PASS of the release bar of `signoff/plb_1200_lp.toml` with its record of 17 figures (run `r22-record`: setup +32.7 ps, hold +7.9 ps, 95.935 mW, 73,174 synthesized cells), and the synthesized netlist and routed DEF of `runs/release-2.2.sha256`, the start of a metal-only change of 2.2 |
 
 Run `release-1.1` (runs/release-1.1-rebuild.rst) rebuilt 1.1, and 1.0 on the
 way, with `SIGNOFF PASS plb: 29 passed` and `SIGNOFF PASS plb_eco: 30
@@ -259,7 +326,8 @@ This is what `.ci/run` calls. It runs two sides at once, each output line
 marked by its side. The simulation side runs the reference model's tests, the
 sign-off command's lock, design, testbench and coverage checks, the
 elaboration of the clock gate with `DRIVE` 1 and 8 and its stop on 2, the
-install and pools benches with their planted faults, and the mutant check.
+install, pools and marker benches with their planted faults, and the mutant
+check.
 The layout side runs the flow at full size to the GDS, spares included, with
 the routed repair stage and its timing reports, and then, three at a time,
 the floorplan check with its spare items on the placed and the routed
@@ -268,10 +336,9 @@ views, the pin order and its equality with release 1.0, each own check once
 more on a damaged input to see it fail (the spare items on a layout with one
 cluster removed and on one with a tie over 24 loads), the equivalence proof
 of the final netlist, and the early sign-off of the constraints and taps on
-the placed layout. `.ci/run` passed in a fresh clone of commit `e006a6a`,
-which holds the design files of release 2.2, with no `build/` and an empty
-home folder, in 24 minutes 11 seconds, while the sign-off record of 2.2 ran
-beside it on the same machine.
+the placed layout. `.ci/run` passed in a fresh clone of commit `aa1a203`,
+which holds the design and flow files of release 2.3, with no `build/` and an
+empty home folder, in 11 minutes 35 seconds (run `ci-aa1a203`).
 
 `make signoff` rebuilds everything from a clean checkout, and runs the own
 checks (the CI's, the scan shift simulation and the four-state reset check)
@@ -297,7 +364,7 @@ change. `make views` writes the hand-off views into `build/views`
 | `flow/` | Layout stages in OpenROAD commands, the spare clusters, the routed repair, the floorplan check, the layout gate and the hand-off views |
 | `tools/` | Synthesis script and tool commands |
 | `signoff/` | Sign-off configuration, the limits of every grade and open items |
-| `tests/` | Own checks: install and pools benches, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate, the spare items and the view checks |
+| `tests/` | Own checks: install, pools and marker benches, four-state reset check, scan shift simulation, planted faults, the references of release 1.0's pins, and the damaged inputs of the layout gate, the spare items and the view checks |
 | `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, power by part, the spare picture, and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
