@@ -983,7 +983,7 @@ the macros and the keep-out, and some stand in the halos in front of the SRAM
 pins. Nets from the root to the last buffer level are on M5 to M7 with a
 double width and spacing rule, and the builder picks the branch shape itself
 (the planned M7 trunk and M6 spine are not imposed). No wire between two tree
-cells is longer than 50 um, since release 2.2. The targets are 60 ps of skew
+cells is longer than 55 um (50 um in release 2.2). The targets are 60 ps of skew
 and at most 380 ps of insertion delay at every corner.
 
 The grid uses M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at
