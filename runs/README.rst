@@ -770,6 +770,17 @@ give hold at FF.
      - 0
      - 13,803
      - `release-2.3 <release-2.3.rst>`_, excerpt in ``r23-record/``
+   * - ``r23-release``
+     - 40
+     - release bar of 2.3, clean checkout of 8f913a5
+     - 92,295
+     - 37.2
+     - 0.0
+     - 25.9
+     - 5
+     - 0
+     - 13,803
+     - `release-2.3 <release-2.3.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -191,3 +191,24 @@ was changed afterwards). The first CI run, on the tree of r23-trial-1 (run
 ``ci-616c32f``), failed on the insertion delay and on one mutant run that the
 sign-off command could not start (``Text file busy``); the mutant check
 passed in every later run.
+
+Release bar (run r23-release)
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of the release
+commit ``8f913a5`` beside the fixed set of limits and testbench, with
+``build/`` linked to an empty folder and an empty home folder, alone on the
+machine. It rebuilt the synthesized netlist and the routed DEF of
+``r23-record`` with the same hashes (``release-2.3.sha256``)::
+
+    47a43d9b1016e34cf4f6e5e214df28203dd090ef7a6b4a91638791e79ba0d419  build/synth/plb.v
+    50bfa511712a4b8dc9d5b32a84e73004a16b44fb7feead2b18d25b90e5b9f454  build/flow/final.def
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 357 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed, each damaged input failing as meant. The run took
+49.8 minutes in all, the sign-off command 47.8 minutes at ``-j 8`` with
+28.0 GiB at most.

@@ -76,6 +76,22 @@ each also shown failing on its damaged input, and `.ci/run` passed in a fresh
 clone of the tree of `aa1a203` with no `build/` and an empty home folder in 11
 minutes 35 seconds (run `ci-aa1a203`).
 
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
+commit `8f913a5`, beside the fixed set of limits and testbench, with `build/`
+linked to an empty folder and an empty home folder (run `r23-release`),
+rebuilt the synthesized netlist and the routed DEF of `r23-record` (both
+hashes in runs/release-2.3.sha256), passed every own check and every planted
+fault of the own checks, and gave
+
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
+and the planted faults on 9 of 9: 49.8 minutes in all, the sign-off command
+47.8 minutes at `-j 8` with 28.0 GiB at most. Nothing else ran on the machine
+beside it. Release 2.3 is commit `8f913a5`; later commits change only the
+README, runs/, doc/ and model/README.rst. Its routed database is the start of
+a metal-only change of 2.3 (doc/plan.rst, section Release 2.3).
+
 What stays open, with its reason:
 
 * Clock skew at SS is 52.3 ps against the 60 ps limit (2.2: 44.2 ps), with
