@@ -27,11 +27,10 @@ fail() {
 }
 
 # Real run folder
-# The checker refuses any path through a symbolic link, and inputs in its own working folder.
+# The checker refuses any path through a symbolic link, and inputs in its own working folder, so it runs in the
+# real path of the run folder with its inputs one folder below.
 mkdir -p "$run_dir"
 run_dir=$(cd "$run_dir" && pwd -P)
-[[ $run_dir == "$(realpath "$run_dir")" && $run_dir != "$(pwd -P)"* ]] \
-    || fail "run folder $run_dir must be a real folder outside the repository"
 inputs=$run_dir/in
 
 # Write the job file
