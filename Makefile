@@ -484,7 +484,6 @@ endef
 OWN_CHECKS := flow xcheck xcheck-fault scan-sim scan-sim-fault install-bench install-bench-fault pools-bench \
     pools-bench-fault marker-bench marker-bench-fault equivalence
 define signoff_run
-	$(MAKE) --no-print-directory build-outside
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory finish
 	status=0; \
@@ -512,18 +511,10 @@ signoff-release:
 	grep -h '^SIGNOFF' build/signoff/release-full.log; cat build/signoff/release-full.memory; \
 	exit $$status
 
-# Build folder outside the checkout
-# The equivalence checker reads its inputs only from a real folder outside the repository, so build/ must be a link
-# to such a folder. This stops a long run at its start rather than at the proof.
-.PHONY: build-outside
-build-outside:
-	@case "$$(realpath -m build)/" in "$$(pwd -P)"/*) \
-	    echo "make: build/ lies inside the checkout; make it a link to an empty folder outside, for example ln -s \"\$$(mktemp -d)\" build"; \
-	    exit 1;; esac
-
 # Earlier releases, rebuilt from their release commits
 # A release is extracted into build/release-NAME/source, whose build/ links to build/release-NAME/build, and its own
 # make signoff runs there with an empty home folder, under the limits and scripts that it was released with.
+# GIT_CEILING_DIRECTORIES keeps Git from taking the extracted files for part of this checkout when build/ lies inside it.
 # Releases 2.0, 2.1 and 2.2 carry their sign-off records, so their make signoff runs as the release bar.
 RELEASE_COMMIT_1.0 := 31c97b80eff605943785757efe6f7a23694ceed9
 RELEASE_COMMIT_1.1 := 774fefd1aacea26f0033d43cfa95287318912818
@@ -536,13 +527,14 @@ RELEASE_ARGS_2.2 := SIGNOFF_ARGS=--release
 RELEASE ?= 1.1
 RELEASE_DIR = $(shell realpath -m build)/release-$(RELEASE)
 .PHONY: release-rebuild
-release-rebuild: build-outside
+release-rebuild:
 	test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-rebuild: no release $(RELEASE)"; exit 1; }
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/source $(RELEASE_DIR)/build $(RELEASE_DIR)/home
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)/source
 	ln -s $(RELEASE_DIR)/build $(RELEASE_DIR)/source/build
 	cd $(RELEASE_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL HOME=$(RELEASE_DIR)/home \
+	    GIT_CEILING_DIRECTORIES=$(RELEASE_DIR) \
 	    make --no-print-directory signoff $(RELEASE_ARGS_$(RELEASE)) > $(RELEASE_DIR)/signoff.log 2>&1; status=$$?; \
 	    grep -h '^SIGNOFF' $(RELEASE_DIR)/build/signoff/*.log; echo "release-rebuild: $(RELEASE) ended with status $$status"; \
 	    exit $$status
@@ -559,7 +551,7 @@ ci-simulation: test clock-gate-drive clock-gate-drive-fault install-bench instal
 ci-layout: finish
 	$(MAKE) --no-print-directory -j 3 flow equivalence early
 
-ci: build-outside
+ci:
 	status=0; \
 	( set -o pipefail; $(MAKE) --no-print-directory ci-simulation THREADS=6 2>&1 | sed -u 's/^/simulation: /' ) & simulation=$$!; \
 	( set -o pipefail; $(MAKE) --no-print-directory ci-layout 2>&1 | sed -u 's/^/layout: /' ) || status=1; \

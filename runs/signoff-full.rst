@@ -342,8 +342,9 @@ Continuous integration
 
 Continuous integration then failed on that commit. It ran in a checkout whose
 ``build/`` was a plain folder, and the equivalence proof refused its run
-folder after 8 minutes, because the checker reads its inputs only from a real
-folder outside the repository::
+folder after 8 minutes, because the project's equivalence script took only a
+real folder outside the repository (the checker itself does not ask for
+that)::
 
     equivalence: FAIL: run folder /check/work/main/build/equivalence must be a real folder outside the repository
     make: *** [Makefile:197: equivalence] Error 1

@@ -361,9 +361,10 @@ checks (the CI's, the scan shift simulation and the four-state reset check)
 beside the whole sign-off command on `signoff/plb_1200_lp.toml`, with a
 summary and the run's peak memory and time in `build/signoff/summary.txt`.
 `SIGNOFF_ARGS=--release` makes that run the release bar. The command compares
-the main figures with `runs/signoff.csv`; after a change that moves them,
-`make signoff-record` renews the file, and the commit that lands it names the
-change. `make views` writes the hand-off views into `build/views`
+the main figures with `runs/signoff.csv`, which holds those of `plb_1200_lp`
+(each earlier release keeps its own in its release commit). After a change
+that moves them, `make signoff-record` renews the file, and the commit that
+lands it names the change. `make views` writes the hand-off views into `build/views`
 (doc/integration.rst, section Hand-off views).
 
 ## Layout of the repository
@@ -384,8 +385,7 @@ change. `make views` writes the hand-off views into `build/views`
 | `scripts/` | Content-keyed build stages, clock-layer, SLVT, pin order and abstract checks, power by part, the spare picture, and the report excerpts |
 | `runs/` | Run table, run records and sign-off excerpts |
 
-Build output goes to `build/`, which starts empty. Make it a link to an empty
-folder outside the checkout before the first build (`ln -s "$(mktemp -d)"
-build`), because the equivalence checker reads its inputs only from a real
-folder outside the repository. `make ci` and `make signoff` stop at once
-otherwise, and `.ci/run` sets the link up itself when `build/` is missing.
+Build output goes to `build/`, which starts empty. Make creates it as a
+folder of the checkout. To keep the build on another disk, make `build/` a
+link to an empty folder there before the first build (`ln -s "$(mktemp -d)"
+build`).
