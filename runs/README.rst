@@ -781,6 +781,17 @@ give hold at FF.
      - 0
      - 13,803
      - `release-2.3 <release-2.3.rst>`_
+   * - ``r23-clean``
+     - 40
+     - make signoff, clean checkout of 2f85cdb, ``build/`` inside it
+     - 92,295
+     - 37.2
+     - 0.0
+     - 25.9
+     - 5
+     - 0
+     - 13,803
+     - `release-2.3 <release-2.3.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

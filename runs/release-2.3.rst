@@ -212,3 +212,25 @@ machine. It rebuilt the synthesized netlist and the routed DEF of
 Every own check passed, each damaged input failing as meant. The run took
 49.8 minutes in all, the sign-off command 47.8 minutes at ``-j 8`` with
 28.0 GiB at most.
+
+Clean checkout (run r23-clean)
+------------------------------
+
+``make signoff`` ran in a fresh clone of ``2f85cdb`` beside the fixed set of
+limits and testbench, with no ``build/`` and an empty home folder, alone on
+the machine. Make created ``build/`` as a folder of the clone, the
+equivalence proof ran in ``build/equivalence`` inside it, and the run rebuilt
+the synthesized netlist and the routed DEF with the hashes of
+``release-2.3.sha256``. At ``9d24d36`` the same command had stopped at its
+start with exit 2, because it asked for ``build/`` to be a link to a folder
+outside the checkout::
+
+    equivalence: PASS in 63 s: the final netlist is equivalent to the RTL
+    PASS  faults       9 of 9 items passed, 499 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS plb_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed and make ended with exit 0. The run took 75.5 minutes
+in all, the sign-off command 72.7 minutes at ``-j 8`` with 28.6 GiB at most,
+and ``build/`` held 12 GB at the end. The sign-off figures are those of
+``r23-record``.

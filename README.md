@@ -88,9 +88,13 @@ fault of the own checks, and gave
 with the lock check passing on 3 of 3 files, the record on 17 of 17 figures
 and the planted faults on 9 of 9: 49.8 minutes in all, the sign-off command
 47.8 minutes at `-j 8` with 28.0 GiB at most. Nothing else ran on the machine
-beside it. Release 2.3 is commit `8f913a5`; later commits change only the
-README, runs/, doc/ and model/README.rst. Its routed database is the start of
-a metal-only change of 2.3 (doc/plan.rst, section Release 2.3).
+beside it. Release 2.3 is commit `8f913a5`. Later commits change the
+README, runs/, doc/ and model/README.rst, and let make build into a `build/`
+folder inside the checkout. `make signoff` from a clean checkout of commit
+`2f85cdb`, with no `build/` and an empty home folder (run `r23-clean`),
+rebuilt the same two hashes and gave the same verdict with every own check
+passing. The routed database of 2.3 is the start of a metal-only change
+(doc/plan.rst, section Release 2.3).
 
 What stays open, with its reason:
 
@@ -352,9 +356,10 @@ views, the pin order and its equality with release 1.0, each own check once
 more on a damaged input to see it fail (the spare items on a layout with one
 cluster removed and on one with a tie over 24 loads), the equivalence proof
 of the final netlist, and the early sign-off of the constraints and taps on
-the placed layout. `.ci/run` passed in a fresh clone of commit `aa1a203`,
+the placed layout. `.ci/run` passed in a fresh clone of commit `2f85cdb`,
 which holds the design and flow files of release 2.3, with no `build/` and an
-empty home folder, in 11 minutes 35 seconds (run `ci-aa1a203`).
+empty home folder, in 10 minutes 35 seconds (run `ci-2f85cdb`), building into
+`build/` inside the clone.
 
 `make signoff` rebuilds everything from a clean checkout, and runs the own
 checks (the CI's, the scan shift simulation and the four-state reset check)
@@ -386,6 +391,6 @@ lands it names the change. `make views` writes the hand-off views into `build/vi
 | `runs/` | Run table, run records and sign-off excerpts |
 
 Build output goes to `build/`, which starts empty. Make creates it as a
-folder of the checkout. To keep the build on another disk, make `build/` a
-link to an empty folder there before the first build (`ln -s "$(mktemp -d)"
-build`).
+folder of the checkout, and a whole `make signoff` leaves about 12 GB there
+(run `r23-clean`). To keep the build on another disk, make `build/` a link to
+an empty folder there before the first build (`ln -s "$(mktemp -d)" build`).
