@@ -792,6 +792,17 @@ give hold at FF.
      - 0
      - 13,803
      - `release-2.3 <release-2.3.rst>`_
+   * - ``r22-rebuild``
+     - 40
+     - release bar of 2.2 by make release-rebuild, under ``build/`` of the r23-clean clone
+     - 92,489
+     - 32.7
+     - 0.0
+     - 25.3
+     - 5
+     - 0
+     - 13,879
+     - `release-2.3 <release-2.3.rst>`_
 
 Overflow is the global router's count at the end of its last pass, which the
 detailed router then clears, and DRC the detailed router's count of

@@ -233,4 +233,16 @@ outside the checkout::
 Every own check passed and make ended with exit 0. The run took 75.5 minutes
 in all, the sign-off command 72.7 minutes at ``-j 8`` with 28.6 GiB at most,
 and ``build/`` held 12 GB at the end. The sign-off figures are those of
-``r23-record``.
+``r23-record``. ``.ci/run`` then passed in a fresh clone of ``2f85cdb`` with no
+``build/`` and an empty home folder in 635 seconds (run ``ci-2f85cdb``).
+
+``make release-rebuild RELEASE=2.2`` then ran in the clone of r23-clean, so
+that release 2.2 was extracted and built under a ``build/`` inside a checkout
+(run ``r22-rebuild``). Its release bar rebuilt the hashes of
+``release-2.2.sha256`` and ended in::
+
+    SIGNOFF PASS plb_1200_lp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with make's exit 0, in 54 minutes, the sign-off command 51.3 minutes with
+28.5 GiB at most. The lock check has no fixed set to compare there, as in
+every rebuild of an earlier release.
